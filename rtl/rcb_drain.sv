@@ -50,7 +50,9 @@ module rcb_drain
   localparam int UCI_DEPTH    = 4;
   localparam int UCI_CREDITS  = UCI_DEPTH + 1;
 
-  logic gated_clk;
+  logic                 ldpc_clk;
+  logic [BANKS/4-1:0]   word_clk;
+  logic                 uci_clk;
   logic ldpc_accept;
   logic uci_accept;
   logic ldpc_run;
@@ -93,13 +95,36 @@ module rcb_drain
     end
   end
 
-  // CLOCK GATE
-  rcb_clock_gate u_gate (
+  // CLOCK GATES
+  // The request and issue registers run on the free clock, so that no
+  // gate enable depends on a request port in the same cycle. The datapath
+  // behind them first loads one edge after a request is taken, when the
+  // run flags are set. The word registers get one gate for each group of
+  // four banks, so that each gate sits near its own flops.
+  rcb_clock_gate u_ldpc_gate (
     .clk     (clk),
-    .enable  (ldpc_accept | uci_accept | ldpc_run | uci_run),
+    .enable  (ldpc_run),
     .rst     (rst),
     .scan_en (scan_en),
-    .gclk    (gated_clk)
+    .gclk    (ldpc_clk)
+  );
+
+  for (genvar q = 0; q < BANKS / 4; q++) begin : g_word_gate
+    rcb_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (ldpc_run),
+      .rst     (rst),
+      .scan_en (scan_en),
+      .gclk    (word_clk[q])
+    );
+  end
+
+  rcb_clock_gate u_uci_gate (
+    .clk     (clk),
+    .enable  (uci_run),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .gclk    (uci_clk)
   );
 
   // LDPC BEAT ISSUE, EDGE 0
@@ -131,7 +156,7 @@ module rcb_drain
   assign ldpc_issue     = next_valid & (ldpc_credits != '0) & ~(ldpc_wait & ctx_busy[ldpc_ctx]);
   assign ldpc_pop       = ldpc_valid & ldpc_ready;
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       ldpc_run     <= 1'b0;
       ldpc_wait    <= 1'b0;
@@ -165,7 +190,7 @@ module rcb_drain
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (ldpc_accept) begin
       ldpc_ctx <= ldpc_req_ctx;
     end
@@ -200,7 +225,7 @@ module rcb_drain
   logic [3:1]      stage_row_read;
   logic [4:1][2:0] stage_byte;
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge ldpc_clk) begin
     if (rst) begin
       stage_valid    <= '0;
       stage_row_read <= '0;
@@ -210,7 +235,7 @@ module rcb_drain
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge ldpc_clk) begin
     stage_last   <= {stage_last[5:1], issue_last};
     stage_byte   <= {stage_byte[3:1], issue_byte};
     bank_address <= {ldpc_ctx, issue_row};
@@ -226,13 +251,13 @@ module rcb_drain
     logic [63:0] bank_word;
     logic [7:0]  selected;
 
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge word_clk[k / 4]) begin
       if (stage_row_read[3]) begin
         bank_word <= bank_data[k];
       end
     end
 
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge word_clk[k / 4]) begin
       selected <= bank_word[8*stage_byte[4] +: 8];
     end
 
@@ -240,7 +265,7 @@ module rcb_drain
   end
 
   // CONVERGE STATION, EDGE 6
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge ldpc_clk) begin
     converge <= word_byte;
   end
 
@@ -252,7 +277,7 @@ module rcb_drain
     .DEPTH (LDPC_DEPTH),
     .WIDTH (129)
   ) u_ldpc_fifo (
-    .clk       (gated_clk),
+    .clk       (ldpc_clk),
     .rst       (rst),
     .push      (stage_valid[6]),
     .push_data ({stage_last[6], converge}),
@@ -308,7 +333,7 @@ module rcb_drain
   assign uci_read_bank    = uci_word[1:0];
   assign uci_read_address = {uci_ctx, uci_word[6:2]};
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       uci_run     <= 1'b0;
       uci_setup   <= 1'b0;
@@ -334,7 +359,7 @@ module rcb_drain
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (uci_accept) begin
       uci_ctx  <= uci_req_ctx;
       uci_part <= uci_req_part;
@@ -361,17 +386,23 @@ module rcb_drain
 
   assign uci_pop = uci_valid & uci_ready;
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
-      fetch_valid <= 1'b0;
       uci_credits <= 3'(UCI_CREDITS);
     end else begin
-      fetch_valid <= uci_take;
       uci_credits <= uci_credits - 3'(uci_take) + 3'(uci_pop);
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge uci_clk) begin
+    if (rst) begin
+      fetch_valid <= 1'b0;
+    end else begin
+      fetch_valid <= uci_take;
+    end
+  end
+
+  always_ff @(posedge uci_clk) begin
     fetch_last <= uci_final;
     fetch_zero <= uci_zero;
     fetch_bank <= uci_word[1:0];
@@ -382,7 +413,7 @@ module rcb_drain
     .DEPTH (UCI_DEPTH),
     .WIDTH (65)
   ) u_uci_fifo (
-    .clk       (gated_clk),
+    .clk       (uci_clk),
     .rst       (rst),
     .push      (fetch_valid),
     .push_data ({fetch_last, fetch_zero ? 64'd0 : uci_bank_data[fetch_bank]}),

@@ -36,7 +36,10 @@ module rcb_place
   logic [3:0] group_clk;
   logic       beat_valid;
   logic       beat_ctx;
-  assign pipe_busy = take | s0_valid | s1_valid | s2_valid | beat_valid;
+  // The gates open one edge after a take, from registered valids only, so
+  // that no enable depends on in_valid in the same cycle. Station 0's lane
+  // registers load on the free clock with take as their load enable.
+  assign pipe_busy = s0_valid | s1_valid | s2_valid | beat_valid;
 
   for (genvar g = 0; g < 4; g++) begin : g_gate
     rcb_clock_gate u_gate (
@@ -187,8 +190,7 @@ module rcb_place
     end
   end
 
-  // Station 0 lanes load on every tick of their group clock, because a beat
-  // never waits in station 0 and the valid bit qualifies the rest.
+  // Station 0 lanes load with every taken beat; s0_valid qualifies them.
   logic [15:0]      s0_lane_valid;
   logic [15:0][2:0] s0_lane_row;
   logic [15:0][3:0] s0_lane_re;
@@ -197,14 +199,16 @@ module rcb_place
   logic [15:0][7:0] s0_lane_llr;
 
   for (genvar g = 0; g < 4; g++) begin : g_station0
-    always_ff @(posedge group_clk[g]) begin
-      for (int t = 4 * g; t < 4 * g + 4; t++) begin
-        s0_lane_valid[t] <= lane_valid[t];
-        s0_lane_row[t] <= lane_row[t];
-        s0_lane_re[t] <= lane_re[t];
-        s0_lane_before[t] <= lane_before[t];
-        s0_lane_hit[t] <= lane_hit[t];
-        s0_lane_llr[t] <= in_llr[8 * t +: 8];
+    always_ff @(posedge clk) begin
+      if (take) begin
+        for (int t = 4 * g; t < 4 * g + 4; t++) begin
+          s0_lane_valid[t] <= lane_valid[t];
+          s0_lane_row[t] <= lane_row[t];
+          s0_lane_re[t] <= lane_re[t];
+          s0_lane_before[t] <= lane_before[t];
+          s0_lane_hit[t] <= lane_hit[t];
+          s0_lane_llr[t] <= in_llr[8 * t +: 8];
+        end
       end
     end
   end
