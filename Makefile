@@ -8,8 +8,25 @@ OPENROAD  ?= openroad
 YOSYS     ?= yosys
 
 # The platform sets its own list of cells not to use, so the flow gets the
-# whole list here. DFFHQx4 has no scan twin.
-DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# whole list here: the platform's small cells (its *x1p* and *xp* patterns,
+# written out so that the HB1xp67 to HB4xp67 delay cells stay free for hold
+# repair), the scan flops and clock gates that only scripts place, and
+# DFFHQx4, which has no scan twin.
+DONT_USE = A2O1A1Ixp33_ASAP7* A2O1A1O1Ixp25_ASAP7* AOI211xp5_ASAP7* \
+  AOI21xp33_ASAP7* AOI21xp5_ASAP7* AOI221xp5_ASAP7* AOI222xp33_ASAP7* \
+  AOI22xp33_ASAP7* AOI22xp5_ASAP7* AOI311xp33_ASAP7* AOI31xp33_ASAP7* \
+  AOI31xp67_ASAP7* AOI321xp33_ASAP7* AOI322xp5_ASAP7* AOI32xp33_ASAP7* \
+  AOI331xp33_ASAP7* AOI332xp33_ASAP7* AOI333xp33_ASAP7* AOI33xp33_ASAP7* \
+  HAxp5_ASAP7* INVxp33_ASAP7* INVxp67_ASAP7* MAJIxp5_ASAP7* NAND2x1p5_ASAP7* \
+  NAND2xp33_ASAP7* NAND2xp5_ASAP7* NAND2xp67_ASAP7* NAND3xp33_ASAP7* \
+  NAND4xp25_ASAP7* NAND4xp75_ASAP7* NAND5xp2_ASAP7* NOR2x1p5_ASAP7* \
+  NOR2xp33_ASAP7* NOR2xp67_ASAP7* NOR3xp33_ASAP7* NOR4xp25_ASAP7* \
+  NOR4xp75_ASAP7* NOR5xp2_ASAP7* O2A1O1Ixp33_ASAP7* O2A1O1Ixp5_ASAP7* \
+  OAI211xp5_ASAP7* OAI21xp33_ASAP7* OAI21xp5_ASAP7* OAI221xp5_ASAP7* \
+  OAI222xp33_ASAP7* OAI22xp33_ASAP7* OAI22xp5_ASAP7* OAI311xp33_ASAP7* \
+  OAI31xp33_ASAP7* OAI31xp67_ASAP7* OAI321xp33_ASAP7* OAI322xp33_ASAP7* \
+  OAI32xp33_ASAP7* OAI331xp33_ASAP7* OAI332xp33_ASAP7* OAI333xp33_ASAP7* \
+  OAI33xp33_ASAP7* XNOR2xp5_ASAP7* XOR2xp5_ASAP7* SDF* ICG* DFFHQx4*
 
 # Each stage runs through the flow's do- targets, which skip its own
 # dependency checks, so the rules below alone decide what is rebuilt.
@@ -18,7 +35,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(abspath $(BUILD)) \
   DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: all synth floorplan place place-report picture check-pins eco clean ci xcheck
+.PHONY: all synth floorplan place cts grt route final place-report picture check-pins eco clean ci xcheck
 
 all: place
 
@@ -77,6 +94,33 @@ $(BUILD)/place_timing.rpt: $(RESULTS)/3_place.odb flow/report.tcl flow/constrain
 	  REPORT_ODB=$(abspath $(RESULTS))/3_place.odb REPORT_FILE=$(abspath $@) > /dev/null
 
 place-report: $(BUILD)/place_timing.rpt
+
+# CLOCK TREE
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/clock_pre.tcl flow/clock.tcl
+	$(ORFS) do-cts
+
+cts: $(RESULTS)/4_cts.odb
+
+# GLOBAL ROUTE
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/route_pre.tcl
+	$(ORFS) do-5_1_grt
+
+grt: $(RESULTS)/5_1_grt.odb
+
+# DETAILED ROUTE AND FILLER CELLS
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+route: $(RESULTS)/5_route.odb
+
+# FINAL: METAL FILL, FINAL REPORT AND GDS
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb flow/final_pre.tcl
+	$(ORFS) do-finish
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
+final: $(RESULTS)/6_final.gds
 
 # PICTURE
 $(BUILD)/kaunas_rcb_place.png: $(RESULTS)/3_place.odb flow/picture.tcl

@@ -53,6 +53,20 @@ export POST_RESIZE_TCL       = $(FLOW_DIR)/resize.tcl
 # Port budgets follow the tree, so the constraints are read again once it is
 # built, and timing repair runs after that.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/clock_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/clock.tcl
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export BLOCK_SDC              = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 10
+
+# REPORTS
+# The project's own reports read each stage; the stock metrics would time
+# every stage again.
+export SKIP_REPORT_METRICS = 1
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
+
+# FINAL REPORT
+# The platform gives M8 and M9 no resistance, which stops the drop analysis.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl
