@@ -33,6 +33,11 @@ if {$mode eq "func"} {
 } elseif {$mode eq "shift"} {
   # Shift mode holds scan_en high, so every scan flop takes its scan input.
   set_case_analysis 1 [get_ports scan_en]
+} else {
+  # Both sign-off modes hold scan_en, and shift mode times its setup at 100
+  # MHz. In the flow mode the clock crossings' max delay would hold its setup
+  # to one core cycle, so that is left out of repair, and its hold stays.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # DRIVERS AND LOADS
