@@ -39,10 +39,24 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 all: place
 
+# CONTENT STAMPS
+# Each stage depends on stamps of its source files. A stamp is rewritten only
+# when its file's content changes, so a fresh checkout or an edit that is
+# undone rebuilds nothing that is already built from the same content.
+STAMPS = $(BUILD)/stamps
+stamp  = $(addprefix $(STAMPS)/,$(addsuffix .sha1,$(1)))
+
+$(STAMPS)/%.sha1: FORCE
+	@mkdir -p $(dir $@)
+	@sha1sum $* > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
 # SYNTHESIS
 # The netlist is replaced only when its content changes, so an RTL edit that
 # leaves the logic alone does not rebuild the later stages.
-$(BUILD)/synth/yosys.done: $(RTL_FILES) flow/synth.tcl
+$(BUILD)/synth/yosys.done: $(call stamp,$(RTL_FILES) flow/synth.tcl)
 	mkdir -p $(BUILD)/synth/run
 	SYNTH_DIR=$(BUILD)/synth/run RTL_FILES="$(RTL_FILES)" \
 	  $(YOSYS) -q -l $(BUILD)/synth/run/yosys.log -c flow/synth.tcl
@@ -56,7 +70,7 @@ $(BUILD)/synth/yosys.done: $(RTL_FILES) flow/synth.tcl
 $(BUILD)/synth/kaunas_rcb.v: $(BUILD)/synth/yosys.done
 	@true
 
-$(RESULTS)/1_synth.odb: $(BUILD)/synth/kaunas_rcb.v flow/constraints/kaunas_rcb.sdc flow/config.mk
+$(RESULTS)/1_synth.odb: $(BUILD)/synth/kaunas_rcb.v $(call stamp,flow/constraints/kaunas_rcb.sdc flow/config.mk)
 	mkdir -p $(RESULTS)
 	cp $(BUILD)/synth/kaunas_rcb.v $(RESULTS)/1_2_yosys.v
 	cp flow/constraints/kaunas_rcb.sdc $(RESULTS)/1_2_yosys.sdc
@@ -65,23 +79,22 @@ $(RESULTS)/1_synth.odb: $(BUILD)/synth/kaunas_rcb.v flow/constraints/kaunas_rcb.
 synth: $(RESULTS)/1_synth.odb
 
 # FLOORPLAN
-$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb flow/config.mk flow/setup.tcl \
-  flow/floorplan.tcl flow/pins.tcl flow/kaunas_rcb.pins flow/scan.tcl
+$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb $(call stamp,flow/config.mk flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/kaunas_rcb.pins flow/scan.tcl)
 	$(ORFS) do-2_1_floorplan
 
-$(RESULTS)/2_2_floorplan_macro.odb: $(RESULTS)/2_1_floorplan.odb flow/setup.tcl flow/macros.tcl
+$(RESULTS)/2_2_floorplan_macro.odb: $(RESULTS)/2_1_floorplan.odb $(call stamp,flow/setup.tcl flow/macros.tcl)
 	$(ORFS) do-2_2_floorplan_macro
 
 $(RESULTS)/2_3_floorplan_tapcell.odb: $(RESULTS)/2_2_floorplan_macro.odb
 	$(ORFS) do-2_3_floorplan_tapcell
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/2_3_floorplan_tapcell.odb $(call stamp,flow/pdn.tcl)
 	$(ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 floorplan: $(RESULTS)/2_floorplan.odb
 
 # PLACEMENT
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/place.tcl flow/resize.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(call stamp,flow/place.tcl flow/resize.tcl)
 	$(ORFS) do-place
 
 place: $(RESULTS)/3_place.odb check-pins place-report
@@ -89,20 +102,20 @@ place: $(RESULTS)/3_place.odb check-pins place-report
 check-pins: $(RESULTS)/3_place.odb
 	$(OPENROAD) -python -exit flow/check_pins.py $(RESULTS)/3_place.odb flow/kaunas_rcb.pins
 
-$(BUILD)/place_timing.rpt: $(RESULTS)/3_place.odb flow/report.tcl flow/constraints/kaunas_rcb.sdc
+$(BUILD)/place_timing.rpt: $(RESULTS)/3_place.odb $(call stamp,flow/report.tcl flow/constraints/kaunas_rcb.sdc)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl RUN_LOG_NAME_STEM=3_place_report \
 	  REPORT_ODB=$(abspath $(RESULTS))/3_place.odb REPORT_FILE=$(abspath $@) > /dev/null
 
 place-report: $(BUILD)/place_timing.rpt
 
 # CLOCK TREE
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/clock_pre.tcl flow/clock.tcl
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(call stamp,flow/clock_pre.tcl flow/clock.tcl flow/constraints/kaunas_rcb.sdc)
 	$(ORFS) do-cts
 
 cts: $(RESULTS)/4_cts.odb
 
 # GLOBAL ROUTE
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/route_pre.tcl
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(call stamp,flow/route_pre.tcl)
 	$(ORFS) do-5_1_grt
 
 grt: $(RESULTS)/5_1_grt.odb
@@ -114,7 +127,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
 
 # FINAL: METAL FILL, FINAL REPORT AND GDS
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb flow/final_pre.tcl
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(call stamp,flow/final_pre.tcl)
 	$(ORFS) do-finish
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
@@ -123,7 +136,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 final: $(RESULTS)/6_final.gds
 
 # PICTURE
-$(BUILD)/kaunas_rcb_place.png: $(RESULTS)/3_place.odb flow/picture.tcl
+$(BUILD)/kaunas_rcb_place.png: $(RESULTS)/3_place.odb $(call stamp,flow/picture.tcl)
 	PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_init flow/picture.tcl > $(BUILD)/picture.log 2>&1
 
