@@ -35,7 +35,7 @@ bash scripts/xcheck.sh > "$LOGS/xcheck.log" 2>&1
 record "no control output unknown after reset (Icarus)" $? "$LOGS/xcheck.log"
 
 # SIGN-OFF FUNCTION CHECKS, BESIDE THE FLOW
-signoff run signoff/kaunas_rcb.toml --only lock,design,bench,mutants \
+signoff run signoff/kaunas_rcb.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff/function -j 4 > "$LOGS/function.log" 2>&1 &
 function_job=$!
 
@@ -96,7 +96,7 @@ record "early sign-off on the placed database" $status "$LOGS/early.log"
 
 wait $function_job
 verdict "$LOGS/function.log"
-record "sign-off lock, design, bench and mutants" $? "$LOGS/function.log"
+record "sign-off lock, design, bench, coverage and mutants" $? "$LOGS/function.log"
 
 for log in function early; do
   echo "--- $log"
