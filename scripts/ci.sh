@@ -82,6 +82,30 @@ else
 fi
 record "SLVT share of the placed cells" $status "$LOGS/vt.log"
 
+# SCAN SHIFT
+# The normal run and the self-test, in which one flop of chain 7 is skipped,
+# run side by side in build folders of their own.
+if [ -f "$PLACED" ]; then
+  python3 scripts/scan_shift.py "$PLACED" > "$LOGS/scan.log" 2>&1 &
+  scan_job=$!
+  python3 scripts/scan_shift.py "$PLACED" --break 7 > "$LOGS/scan_break.log" 2>&1
+  break_status=$?
+  wait $scan_job
+  status=$?
+  grep -qx 'PASS' "$LOGS/scan.log" || status=1
+  record "scan shift through every chain" $status "$LOGS/scan.log"
+  if [ "$break_status" -ne 0 ] && grep -Eq '^FAIL chain +7 .*it shifts as [0-9]+ flops' "$LOGS/scan_break.log"; then
+    status=0
+  else
+    status=1
+  fi
+  record "scan shift fails on a chain that skips a flop" $status "$LOGS/scan_break.log"
+else
+  echo "no placed database at $PLACED" > "$LOGS/scan.log"
+  record "scan shift through every chain" 1 "$LOGS/scan.log"
+  record "scan shift fails on a chain that skips a flop" 1 "$LOGS/scan.log"
+fi
+
 # EARLY SIGN-OFF ON THE PLACED DATABASE
 if [ -f "$PLACED" ]; then
   signoff run signoff/kaunas_rcb.toml --early "$PLACED" --out build/signoff/early -j 4 \
