@@ -169,5 +169,5 @@ Found during implementation
    * - I6
      - A clock-tree trial showed the drain's clock-gate enable fed by ``uci_req_valid`` in the same cycle, and a lane group's enable by ``in_valid``. The drain gate clocks 3,940 flops across the die, so it sits near the root, and the enables missed by 174 and 53 ps at SS. Its last tree level also broke the 60 ps clock-slew limit at TT.
      - serious
-     - None yet. The enables must come from registers, and the drain gate should be split by bank group.
-     - clock-tree trial record in the runs folder
+     - The drain's request and issue registers run on the free clock, and its datapath gates open on the registered run flags: one gate for each group of four banks' word registers, one for the LDPC buffer and one for the UCI buffer. Station 0's lane registers load with ``take`` on the free clock, and the lane-group gates open from registered valids. The drain latency stays at 7 cycles.
+     - every bench run (figures unchanged), gating checks in the full pass record
