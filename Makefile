@@ -35,9 +35,9 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(abspath $(BUILD)) \
   DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: all synth floorplan place cts grt route final place-report picture check-pins eco clean ci xcheck
+.PHONY: all synth floorplan place cts grt route final place-report picture picture-final check-pins clock-report eco clean ci xcheck signoff
 
-all: place
+all: views
 
 # CONTENT STAMPS
 # Each stage depends on stamps of its source files. A stamp is rewritten only
@@ -140,7 +140,13 @@ $(BUILD)/kaunas_rcb_place.png: $(RESULTS)/3_place.odb $(call stamp,flow/picture.
 	PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_init flow/picture.tcl > $(BUILD)/picture.log 2>&1
 
+$(BUILD)/kaunas_rcb_final.png: $(RESULTS)/6_final.odb $(call stamp,flow/picture.tcl)
+	PICTURE_ODB=$(RESULTS)/6_final.odb PICTURE=$@ PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_init flow/picture.tcl > $(BUILD)/picture_final.log 2>&1
+
 picture: $(BUILD)/kaunas_rcb_place.png
+
+picture-final: $(BUILD)/kaunas_rcb_final.png
 
 # ECO
 # One round of edits (ECO_EDITS, a Tcl file) on a copy of the placed database.
@@ -151,6 +157,19 @@ eco: $(RESULTS)/3_place.odb
 
 clean:
 	rm -rf $(BUILD)
+
+# CLOCK REPORT
+clock-report: $(RESULTS)/4_cts.odb
+	python3 scripts/clock_report.py $(RESULTS)/4_cts.odb
+
+# SIGN-OFF
+# From the checkout to GDS and the hand-off views, then the sign-off command
+# and the project's own checks on the final layout.
+signoff:
+	bash scripts/signoff.sh
+
+# HAND-OFF VIEWS
+include flow/views.mk
 
 # FOUR-STATE RESET CHECK
 xcheck:
