@@ -72,3 +72,31 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
+
+# CLOCK CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["commit_ack", "commit_req", "status_active", "status_tag_error", "u_ahb_regs.u_sync_busy0.d", "u_ahb_regs.u_sync_busy1.d"]
+reason = "commit handshake and status levels, each into a two-flop synchroniser of the other clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1_n"]
+reason = "asynchronous core reset pin into its three-stage synchroniser on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_ahb_reset.stage1_n"]
+reason = "asynchronous AHB reset pin into its three-stage synchroniser on hclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ahb_sync_n", "core_sync_n"]
+reason = "each domain's synchronised reset, which the other domain sees through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["commit_cfg", "commit_new_data", "u_ahb_regs.commit_ctx", "u_ahb_regs.ack_reserved"]
+reason = "configuration of a commit, held by the AHB side from the request until the synchronised acknowledgement returns, and loaded on clk only when the synchronised request is seen"

@@ -80,8 +80,17 @@ port_budget clk uci_* 500
 # AHB-LITE (hclk)
 port_budget hclk ahb_* 1100
 
-# SCAN (clk)
-port_budget clk scan_* [expr {0.4 * $clk_period}]
+# SCAN (hclk for chain 0, clk for the others)
+# The stitching gives the AHB registers the first chain, so its two ports
+# count from hclk.
+set scan_budget [expr {0.4 * $clk_period}]
+port_budget hclk {scan_in[0] scan_out[0]} $scan_budget
+port_budget clk {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+  scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]
+  scan_in[14] scan_in[15]} $scan_budget
+port_budget clk {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
+  scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]
+  scan_out[12] scan_out[13] scan_out[14] scan_out[15]} $scan_budget
 
 # RESETS
 # rst_n and hresetn are asynchronous and each enters a two-flop synchroniser
