@@ -73,6 +73,12 @@ modes = ["func"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["ahb_burst", "ahb_prot", "ahb_trans[0]"]
+reason = "the AHB-Lite slave takes every transfer as a single access and does not use the protection signals, so HBURST, HPROT and the sequential bit of HTRANS change nothing (Interface, AHB-Lite slave)"
+
 # CLOCK CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
