@@ -30,6 +30,18 @@ Every check that the project writes was run once on an input that must fail. Sig
    * - testbench, ``reset_ahb``
      - a copy of the AHB side whose ERROR second cycle stalls, and one without the stale data-phase drop
      - ``ERROR response without its second cycle``, and the AHB-Lite ready-in-reset check
+   * - ``scripts/scan_shift.py``
+     - placed database of the first full pass, with ``--break 7``: one flop of chain 7 takes the scan input of the flop before it (CI runs this on every landing)
+     - ``FAIL chain  7 clk   1025 flops ... 58 of 129 bits wrong from cycle 1025, it shifts as 1024 flops, not inverted``
+   * - ``scripts/scan_shift.py``
+     - copies with an open scan input, an undriven SI, a missing netlist and a missing simulator
+     - ``reaches no SI pin``, ``scan_out[3] is x``, ``FAIL missing file ...``
+   * - ``scripts/clock_report.py``
+     - ``--self-test`` on the trial tree: utilisation target of 30%, output cut short, a garbled line, a port register taken off its clock, a missing database and a missing library
+     - six ``as expected ... FAIL`` lines and ``self-test: 7 passed, 0 failed``
+   * - ``scripts/check_views.py``
+     - trial views with one pin taken out of the LEF, and a second set with a filler in the netlist, a cut GDS, an edited pin-order file, an empty Liberty, a Liberty whose clock is not a clock, an SDC without ``hclk`` and a SPEF without nets
+     - ``1 ports without a PIN, first in_llr[37]`` then ``FAIL``, and a failure for each of the others
    * - ``tests/test_model.py``
      - the model with the RV order (0, 2, 1, 3)
      - two checks failed, exit 1
