@@ -22,13 +22,15 @@ record() {
 }
 
 # LAYOUT AND VIEWS
-make final views BUILD="$BUILD" > "$LOGS/flow.log" 2>&1
+# MAKE_ARGS can hold make options, such as -o for a final database that is
+# to be judged as it stands.
+make final views BUILD="$BUILD" ${MAKE_ARGS:-} > "$LOGS/flow.log" 2>&1
 record "flow to GDS and hand-off views" $? "$LOGS/flow.log"
 
 # SIGN-OFF
 # The run record is written however many checks fail. Its last line is the
 # verdict, and only SIGNOFF PASS signs the block off.
-signoff run signoff/kaunas_rcb.toml -j "$JOBS" > "$LOGS/signoff.log" 2>&1
+signoff run signoff/kaunas_rcb.toml -j "$JOBS" ${SIGNOFF_ARGS:-} > "$LOGS/signoff.log" 2>&1
 tail -1 "$LOGS/signoff.log" | grep -q '^SIGNOFF PASS'
 record "signoff run" $? "$LOGS/signoff.log"
 
