@@ -62,4 +62,4 @@ $(VIEWS)/kaunas_rcb.gds: $(VIEWS_GDS)
 
 $(VIEWS)/kaunas_rcb.pins: $(call stamp,flow/kaunas_rcb.pins)
 	mkdir -p $(VIEWS)
-	cp $< $@
+	cp flow/kaunas_rcb.pins $@
