@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run that decided something, newest last. Timing is from the flow's own report (``flow/report.tcl``): setup at SS and hold at FF in func mode, with the SDC's derates and uncertainty and ideal clocks before the tree. Overflow and DRC columns stay empty until a run reaches global and detailed routing.
+Every run that decided something, newest last. Placement runs take their timing from the flow's own report (``flow/report.tcl``): setup at SS and hold at FF in func mode, with the SDC's derates and uncertainty and ideal clocks before the tree. Run r8 takes it from sign-off on the extracted layout. Overflow and DRC columns stay empty until a run reaches global and detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -86,3 +86,13 @@ Every run that decided something, newest last. Timing is from the flow's own rep
      - not routed
      - 19,966 with macros
      - :doc:`place_trial`
+   * - full r8
+     - ``319827d`` (constraints of ``adcb9dc`` to global route, ``26a979e`` at sign-off)
+     - GDS and full sign-off
+     - -6.1 (sign-off, extracted, propagated clocks)
+     - -10.2
+     - +1.1
+     - 0
+     - 0 router violations, DRC clean on the sampled windows
+     - 15,501 standard cells, 20,931 with macros
+     - :doc:`first_pass`
