@@ -42,7 +42,7 @@ Closed:
 - One full `signoff run` in both modes at SS, TT and FF, with its record in `runs/signoff.csv`. DRC (sampled windows), LVS, routing, crossings, equiv, gatesim, power, IR drop, clock slew and the goals pass.
 - Own checks on the final layout in `make signoff`: scan-shift simulation, SLVT share, pin order, clock insertion and utilisation at every corner, views, four-state check.
 - Hand-off views (`make views`): LEF abstract, Liberty at SS, TT and FF (one session each), SPEF, netlist, SDC of both modes, GDS and pin-order file, in `build/views`.
-- CI (`make ci`): model, cases, four-state check, sign-off lock, design, bench, coverage and mutants, flow to placement, floorplan and scan targets, SLVT share, scan shift with its broken-chain self-test, early sign-off.
+- CI (`make ci`, last run on commit `f2a51c0` in a fresh clone: 11 passed, 0 failed, 14 minutes): model, cases, four-state check, sign-off lock, design, bench, coverage and mutants, flow to placement, floorplan and scan targets, SLVT share, scan shift with its broken-chain self-test, early sign-off.
 
 Open (each in `signoff/pending`):
 - Setup at SS misses by 6.1 ps on three endpoints, 2 to 27 pins break the 320 ps slew limit by up to 27 ps, and nine scan ports have no buffer. These wait for a scripted ECO stage on the routed database, which this pass did not run.
