@@ -129,13 +129,18 @@ $(RESULTS)/5_4_routed.odb: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_4_routed.odb
 
 # ECO ON THE ROUTED DATABASE
-# Design repair and setup and hold repair with extracted parasitics, then an
-# incremental route. The final stage starts from its result.
-$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_4_routed.odb $(call stamp,flow/eco.tcl flow/port_skew.tcl flow/port_lift.tcl)
+# Design repair and setup and hold repair with extracted parasitics, then a
+# route of every signal net along the guides, then Vt swaps on the routed
+# database for what the new wires took. The final stage starts from its
+# result.
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_4_routed.odb $(call stamp,flow/eco.tcl flow/port_skew.tcl flow/port_lift.tcl flow/port_buffers.tcl)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_4_eco.odb $(call stamp,flow/eco_route.tcl)
+$(RESULTS)/5_5_rerouted.odb: $(RESULTS)/5_4_eco.odb $(call stamp,flow/eco_route.tcl)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_5_rerouted.odb $(call stamp,flow/eco_vt.tcl)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt
 
 eco: $(RESULTS)/5_route.odb
 

@@ -48,18 +48,33 @@ foreach net [$block getNets] {
 }
 
 # REPAIRS
-# Port registers clocked early after routing get a delay cell first, and
-# late ones move up a tree level, so the timing repairs see the clock they
+# Outputs driven from far away get a buffer at the pin, port registers
+# clocked early after routing get a delay cell, and late ones a clock buffer
+# one tree level up, so the timing repairs see the ports and clocks they
 # will have. The window of 30 ps (two-corner figure) is about 40 ps at SS.
 remove_fillers
 global_route -start_incremental
 source [file join [file dirname [info script]] port_skew.tcl]
 source [file join [file dirname [info script]] port_lift.tcl]
+source [file join [file dirname [info script]] port_buffers.tcl]
+set port_buffers [buffer_far_outputs 40 BUFx4_ASAP7_75t_L]
 lift_late_port_registers 30
 balance_port_registers 30 {BUFx2_ASAP7_75t_L} {}
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# The route after the ECO rebuilds every signal wire, and in run r10 that
+# moved the repaired slack by -6.5 ps in setup and -11.2 ps in hold. Setup
+# repair aims that far above zero, with a few picoseconds more, which on r10
+# took 23 resized cells. Hold keeps the flow's margin: at 16 ps it took 5,461
+# hold buffers on r10, against 195 new cells at 10. What the new wires still
+# take is left to the Vt swaps after the route.
+set eco_setup_margin 12
+set eco_hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -setup -setup_margin $eco_setup_margin -verbose
+repair_timing -hold -hold_margin $eco_hold_margin -verbose
+foreach cell $port_buffers {
+  $cell setDoNotTouch 0
+}
 
 # LEGALISATION
 # Untouched cells are locked, so only new and resized cells move.

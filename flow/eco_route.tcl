@@ -53,5 +53,5 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-orfs_write_db $results/5_route.odb
-orfs_write_sdc $results/5_route.sdc
+orfs_write_db $results/5_5_rerouted.odb
+orfs_write_sdc $results/5_5_rerouted.sdc

@@ -1,10 +1,14 @@
 # LATE PORT REGISTERS
 # A port register clocked more than the window after its domain's mean, on a
-# leaf net that a clock buffer drives, moves to that buffer's input net, one
-# level up the tree. Pins behind a clock gate stay where they are, since a
-# move would ungate them. Uses port_registers and clock_arrival from
-# port_skew.tcl.
-proc lift_clock_pins {pins} {
+# leaf net that a clock buffer drives, gets a clock buffer of its own on that
+# buffer's input net, one level up the tree: a copy of the leaf buffer that
+# drives only the late registers of the leaf, placed at their centre. In run
+# r10 the registers were moved onto the input net itself, without a buffer,
+# and that net's slew at their pins reached 114.2 ps at TT (limit 60).
+# Pins behind a clock gate stay where they are, since a move would ungate
+# them. Uses port_registers and clock_arrival from port_skew.tcl.
+proc lift_clock_pins {pins name} {
+  set block [ord::get_db_block]
   set iterms {}
   foreach pin $pins {
     lappend iterms [sta::sta_to_db_pin $pin]
@@ -20,10 +24,22 @@ proc lift_clock_pins {pins} {
     return 0
   }
   set parent [[$driver findITerm A] getNet]
+  set cell [odb::dbInst_create $block [$driver getMaster] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  set sum_x 0
+  set sum_y 0
   foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
     $iterm disconnect
-    $iterm connect $parent
+    $iterm connect $net
   }
+  [$cell findITerm A] connect $parent
+  [$cell findITerm Y] connect $net
+  $cell setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+  $cell setPlacementStatus PLACED
   return [llength $iterms]
 }
 
@@ -49,9 +65,14 @@ proc lift_late_port_registers {window} {
     }
   }
   set moved 0
+  set buffers 0
   dict for {net pins} $late {
-    incr moved [lift_clock_pins $pins]
+    set count [lift_clock_pins $pins port_lift_$buffers]
+    if {$count} {
+      incr moved $count
+      incr buffers
+    }
   }
   puts "Port lift: [llength [concat {*}[dict values $late]]] late port registers on [dict size $late]\
-    leaf nets, $moved moved up a level (window $window ps)"
+    leaf nets, $moved moved up a level behind $buffers new clock buffers (window $window ps)"
 }

@@ -52,7 +52,11 @@ yosys setattr -set keep 1 {t:$*dff*}
 # GENERIC SYNTHESIS
 # These are the steps of Yosys's synth script, with -keepdc on every opt.
 # Without it a register whose input is constant is replaced by that
-# constant, which differs from the RTL in the cycle after reset. The stock
+# constant, which differs from the RTL in the cycle after reset. The state
+# machine pass (fsm) is left out: it recoded the walk's 4-bit relative
+# symbol register as 14 one-hot flops under the same name (run r10), which
+# the RTL comparison paired on the synthesised netlist but not after scan
+# insertion, so every register keeps the RTL's encoding. The stock
 # adder map (FAx1, HAxp5) is left out because those cells are slow at this
 # clock, so adders become Kogge-Stone carry logic.
 set carry_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
@@ -62,7 +66,6 @@ opt_expr
 opt_clean
 check
 opt -nodffe -nosdff -keepdc
-fsm
 opt -keepdc
 wreduce
 peepopt
