@@ -76,24 +76,37 @@ proc vt_swap_paths {kind} {
   set other [expr {$kind eq "max" ? "min" : "max"}]
   set total 0
   for {set round 1} {$round <= 4} {incr round} {
-    set failing [find_timing_paths -path_delay $kind -group_path_count 200 \
-                   -slack_max $vt_margin($kind)]
-    if {![llength $failing]} break
-    set swapped 0
-    foreach path $failing {
-      set endpoint [get_pins [get_full_name [get_property $path endpoint]]]
+    # Path objects last only until the timer runs again, so each path is
+    # read out, as its endpoint and the instances that drive its points,
+    # before the first swap.
+    set failing {}
+    foreach path [find_timing_paths -path_delay $kind -group_path_count 200 \
+                    -slack_max $vt_margin($kind)] {
+      set drivers {}
       foreach point [get_property $path points] {
         set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "output"} continue
-        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-        if {$inst eq "NULL"} continue
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
         set net [[sta::sta_to_db_pin $pin] getNet]
         if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+        lappend drivers [get_full_name [get_cells -of_objects $pin]]
+      }
+      lappend failing [list [get_full_name [get_property $path endpoint]] $drivers]
+    }
+    if {![llength $failing]} break
+    set swapped 0
+    foreach item $failing {
+      lassign $item endpoint_name drivers
+      # An output port's slack is not a pin property: such a path is left
+      # as it is, and the summary after the swaps shows it.
+      set endpoint [get_pins -quiet $endpoint_name]
+      if {![llength $endpoint]} continue
+      foreach inst_name $drivers {
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} continue
         set master [$inst getMaster]
         if {[regexp {^(ICG|fake)} [$master getName]]} continue
         set swap [other_master [$master getName] $kind]
         if {$swap eq "NULL"} continue
-        set inst_name [$inst getName]
         set end_before [get_property $endpoint slack_$kind]
         set other_before [cell_slack $inst_name $other]
         $inst swapMaster $swap
@@ -117,8 +130,9 @@ proc vt_swap_paths {kind} {
 # Slacks from get_property and -slack_max are in the constraints' unit, ps;
 # the worst endpoint read both ways must agree.
 set worst_path [lindex [find_timing_paths -path_delay max -sort_by_slack] 0]
+set worst_end [get_full_name [get_property $worst_path endpoint]]
 set worst_ps [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set worst_property [get_property [get_property $worst_path endpoint] slack_max]
+set worst_property [get_property [get_pins $worst_end] slack_max]
 if {abs($worst_property - $worst_ps) > 0.01} {
   error "Vt swap: endpoint slack $worst_property is not in ps (worst $worst_ps ps)"
 }
