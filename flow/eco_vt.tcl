@@ -26,11 +26,14 @@ proc vt_summary {stage} {
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   puts "Vt swap $stage: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
 }
-vt_summary before
-report_checks -path_delay max -group_path_count 3 -fields {slew cap} -digits 1 \
-  > $::env(REPORTS_DIR)/vt_setup_before.rpt
-report_checks -path_delay min -group_path_count 3 -fields {slew cap} -digits 1 \
-  > $::env(REPORTS_DIR)/vt_hold_before.rpt
+proc vt_reports {stage} {
+  vt_summary $stage
+  report_checks -path_delay max -group_path_count 3 -fields {slew cap} -digits 1 \
+    > $::env(REPORTS_DIR)/vt_setup_$stage.rpt
+  report_checks -path_delay min -group_path_count 3 -fields {slew cap} -digits 1 \
+    > $::env(REPORTS_DIR)/vt_hold_$stage.rpt
+}
+vt_reports before
 
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -166,11 +169,7 @@ if {[llength [$block getInsts]] != [array size before]} {
   error "Vt swap: instances were removed"
 }
 puts "Vt swap: $swaps cells changed flavour ($setup_swaps setup swaps, $hold_swaps hold swaps), none moved"
-vt_summary after
-report_checks -path_delay max -group_path_count 3 -fields {slew cap} -digits 1 \
-  > $::env(REPORTS_DIR)/vt_setup_after.rpt
-report_checks -path_delay min -group_path_count 3 -fields {slew cap} -digits 1 \
-  > $::env(REPORTS_DIR)/vt_hold_after.rpt
+vt_reports after
 
 orfs_write_db $results/5_route.odb
 orfs_write_sdc $results/5_route.sdc
