@@ -139,7 +139,10 @@ $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_4_routed.odb $(call stamp,flow/eco.tcl flow
 $(RESULTS)/5_5_rerouted.odb: $(RESULTS)/5_4_eco.odb $(call stamp,flow/eco_route.tcl)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_5_rerouted.odb $(call stamp,flow/eco_vt.tcl)
+$(RESULTS)/5_5_rerouted.spef: $(RESULTS)/5_5_rerouted.odb $(call stamp,flow/eco_extract.tcl)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_5_rerouted.odb $(RESULTS)/5_5_rerouted.spef $(call stamp,flow/eco_vt.tcl)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt
 
 eco: $(RESULTS)/5_route.odb

@@ -14,9 +14,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 # paths take a slower flavour on a cell whose every path keeps setup slack.
 
 # EXTRACTED PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/5_5_rerouted.spef
+# From the session before, since extraction here would drop the router's
+# patches from the database that this stage writes.
 foreach corner {slow fast} {
   read_spef -corner $corner $results/5_5_rerouted.spef
 }

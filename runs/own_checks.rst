@@ -63,6 +63,12 @@ Every check that the project writes was run once on an input that must fail. Sig
    * - ``scripts/check_views.py``
      - trial views with one pin taken out of the LEF, and a second set with a filler in the netlist, a cut GDS, an edited pin-order file, an empty Liberty, a Liberty whose clock is not a clock, an SDC without ``hclk`` and a SPEF without nets
      - ``1 ports without a PIN, first in_llr[37]`` then ``FAIL``, and a failure for each of the others
+   * - ``flow/eco_vt.tcl``, its closing check (no cell moved, added or removed, and a changed cell is the same cell in another Vt flavour)
+     - a scratch copy of the stage that resizes one ``BUFx2_ASAP7_75t_L`` to ``BUFx4_ASAP7_75t_L`` after the swaps, on r10's routed database
+     - ``Vt swap: rebuffer22498 changed from BUFx2_ASAP7_75t_L to BUFx4_ASAP7_75t_L``, the stage stops with an error
+   * - ``flow/eco_vt.tcl``, its unit check (a pin's slack and the timer's worst slack must agree in ps)
+     - the first version of the stage, which read the first path of an unsorted search (a path of another group)
+     - ``Vt swap: endpoint slack 525.304382 is not in ps (worst -0.24036328579179067 ps)``, the stage stops with an error
    * - ``tests/test_model.py``
      - the model with the RV order (0, 2, 1, 3)
      - two checks failed, exit 1
@@ -75,3 +81,5 @@ The first two CI runs in a fresh clone (commits ``3dbce41`` and ``8a29271``) sti
 Commit ``f2a51c0`` (the pending list after run r8) ran CI in a fresh clone with an empty build folder and an empty HOME in 14 minutes and ended ``11 passed, 0 failed``, with coverage and the scan-shift checks in it.
 
 Commit ``2a2650d`` (the records of runs r9 and r10) ran CI in a fresh clone with an empty build folder and an empty HOME in 15 minutes and ended ``15 passed, 0 failed``, with the two proofs and the latency table's self-test in it.
+
+Commit ``47b0d7d`` (synthesis without state-machine recoding, the new ECO steps and the Vt-swap stage) ran CI in a fresh clone with an empty build folder and an empty HOME in 15 minutes and ended ``15 passed, 0 failed``.
