@@ -1,14 +1,14 @@
 Integration notes
 =================
 
-Kaunas-RCB is one flat ASAP7 block, ``kaunas_rcb``, with two clocks, two resets, four interfaces and sixteen scan chains. This note lists what chip integration needs beyond the interface note. Layout figures are from run r8 (First full pass, in the run records), and each names the command that gave it. The release run will replace them.
+Kaunas-RCB is one flat ASAP7 block, ``kaunas_rcb``, with two clocks, two resets, four interfaces and sixteen scan chains. This note lists what chip integration needs beyond the interface note. Layout figures are from run r11, the release run, which ``make signoff`` built in a fresh clone (Closure, in the run records), and each names the command that gave it. The views of r11 carry commit ``ab1e548``. Sign-off of r11 ended ``SIGNOFF OPEN`` on one port register's clock arrival (section Clocks), so the block is not signed off.
 
 Placement and pins
 ------------------
 
 The demapper and both decoders abut the south edge. The south pins run west to east in the neighbours' order: demapper input (handshake, tags, then lanes 0 to 15), LDPC drain (request, handshake, then lanes 0 to 15), UCI drain (request, handshake, then lanes 0 to 7). Each lane's eight bits are adjacent. The AHB-Lite port with ``hclk`` and ``hresetn`` is on the west edge, and ``clk``, ``rst_n`` and the scan ports are on the north edge. The order is kept in one pin-order file (``flow/kaunas_rcb.pins``), which the flow reads and a check script compares with the placed pins.
 
-The die is 267.516 x 168.480 um. The pins of r8 lie as follows (``scripts/check_lef_pins.py``, from the dump of ``6_final.odb``):
+The die is 267.516 x 168.480 um. The pins of r11 lie as follows (the dump of ``6_final.odb`` that ``scripts/check_lef_pins.py`` writes in ``make views``):
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +49,7 @@ The die is 267.516 x 168.480 um. The pins of r8 lie as follows (``scripts/check_
 Clocks
 ------
 
-Both clocks enter at their pins and are buffered inside the block. The insertion delay from the pin to the registers at each corner is given below (run r8, ``scripts/clock_report.py`` in ``make signoff``, flat timing with the SPEF, midway between early and late arrival). The timing models carry the same tree as a min and max clock-tree path on each clock pin.
+Both clocks enter at their pins and are buffered inside the block. The insertion delay from the pin to the registers at each corner is given below (run r11, ``scripts/clock_report.py`` in ``make signoff``, flat timing with the SPEF, midway between early and late arrival). The timing models carry the same tree as a min and max clock-tree path on each clock pin (``scripts/check_liberty.py`` on the r11 views).
 
 .. list-table::
    :header-rows: 1
@@ -61,36 +61,38 @@ Both clocks enter at their pins and are buffered inside the block. The insertion
      - model's tree path, rise (ps)
    * - ``clk``
      - SS
-     - 337.7 / 402.0 / 486.2
-     - 148.5
-     - 321.8 to 486.8
+     - 376.9 / 412.2 / 494.3
+     - 117.4
+     - 307.8 to 494.3
    * - ``clk``
      - TT
-     - 250.0 / 298.6 / 357.4
-     - 107.4
-     - 239.4 to 357.9
+     - 279.3 / 307.2 / 365.2
+     - 85.9
+     - 230.4 to 365.3
    * - ``clk``
      - FF
-     - 199.9 / 239.9 / 284.4
-     - 84.5
-     - 192.4 to 284.8
+     - 223.9 / 247.5 / 292.8
+     - 68.8
+     - 185.8 to 293.0
    * - ``hclk``
      - SS
-     - 213.7 / 236.7 / 246.2
-     - 32.5
-     - 201.9 to 242.9
+     - 191.6 / 246.2 / 252.6
+     - 61.0
+     - 180.5 to 249.5
    * - ``hclk``
      - TT
-     - 158.9 / 173.7 / 181.0
-     - 22.1
-     - 151.0 to 179.0
+     - 143.1 / 180.6 / 185.9
+     - 42.7
+     - 135.6 to 183.9
    * - ``hclk``
      - FF
-     - 127.8 / 138.1 / 144.2
-     - 16.4
-     - 122.2 to 142.8
+     - 115.4 / 143.5 / 148.1
+     - 32.7
+     - 110.0 to 146.8
 
-The port budgets count from the mean arrival. The chip's tree must therefore reach the block's clock pin earlier than the neighbours' registers by the mean insertion delay of that corner, 402.0 ps for ``clk`` at SS. The registers at the ports lie within 52.9 ps of the mean at SS (sign-off clocks, r8), and the two farthest are drain registers of bank 15.
+The port budgets count from the mean arrival. The chip's tree must therefore reach the block's clock pin earlier than the neighbours' registers by the mean insertion delay of that corner, 412.2 ps for ``clk`` at SS. At SS the registers of the functional ports lie from 29.5 ps before to 28.1 ps after the ``clk`` mean, and the AHB-Lite registers from 20.6 ps before to 6.5 ps after the ``hclk`` mean (clock report of r11).
+
+Sign-off's clocks check also counts the registers at the scan ports, and on r11 it fails on one of them. ``u_store.g_bank[3].u_bank.sum_byte[1]``, whose output is ``scan_out[15]``, is clocked 74.2 ps after the mean at SS (486.4 ps against 412.2 ps) and 51.8 ps after it at TT, where the window is 50 ps. At FF it is 39.9 ps. The other 1,368 ``clk`` port registers and all 1,502 ``hclk`` ones are inside their windows. This is the open item of r11's sign-off (Closure, in the run records, gives the cause).
 
 Resets
 ------
@@ -129,7 +131,7 @@ Budgets count from the mean clock arrival at the block's registers. Every port i
 * The demapper launches ``in_valid``, the tags and the LLRs so that they arrive within 400 ps of the ``clk`` edge, and holds them until the edge. It samples ``in_ready`` with at most 400 ps of wire and setup.
 * The LDPC decoder has 450 ps for ``ldpc_req_valid``, ``ldpc_req_ctx`` and ``ldpc_ready`` into the block and for the data, valid and last coming out. The UCI decoder has 500 ps on its ports.
 * The AHB-Lite fabric has 1.1 ns of the 2.5 ns ``hclk`` cycle in both directions.
-* Every budget has a minimum of 0. A neighbour holds its outputs into the block until the edge, and its own registers' hold on the block's outputs is met from the block's shortest clock-to-output. These are listed below from the pin, without derates (``scripts/check_liberty.py``, r8 views). Less the mean insertion delay, they leave a receiving register at FF 66 ps (LDPC), 69 ps (UCI), 71 ps (AHB) and 130 ps (demapper).
+* Every budget has a minimum of 0. A neighbour holds its outputs into the block until the edge, and its own registers' hold on the block's outputs is met from the block's shortest clock-to-output. These are listed below from the pin, without derates (``scripts/check_liberty.py`` in ``make views-timing``, r11 views). Less the mean insertion delay, they leave a receiving register at FF 62 ps (LDPC), 59 ps (UCI), 70 ps (AHB) and 128 ps (demapper).
 
 .. list-table::
    :header-rows: 1
@@ -139,37 +141,82 @@ Budgets count from the mean clock arrival at the block's registers. Every port i
      - at TT (ps)
      - at FF (ps)
    * - ``in_ready``
-     - 644.7 / 822.3
-     - 468.5 / 595.5
-     - 369.5 / 465.1
+     - 624.4 / 743.6
+     - 467.1 / 552.1
+     - 375.5 / 441.6
    * - ``ldpc_*``
-     - 534.6 / 770.3
-     - 388.8 / 560.4
-     - 306.0 / 439.4
+     - 535.9 / 778.8
+     - 391.6 / 572.0
+     - 309.9 / 452.8
    * - ``uci_*``
-     - 536.2 / 743.0
-     - 394.0 / 548.2
-     - 309.3 / 437.4
+     - 528.6 / 777.7
+     - 388.3 / 567.7
+     - 306.2 / 449.0
    * - ``ahb_*``
-     - 367.9 / 1075.7
-     - 267.0 / 763.5
-     - 209.2 / 595.9
+     - 383.2 / 1173.5
+     - 275.0 / 837.5
+     - 213.7 / 669.6
    * - ``scan_out``
-     - 347.9 / 747.5
-     - 257.7 / 569.2
-     - 207.0 / 467.2
+     - 368.6 / 833.8
+     - 266.9 / 604.2
+     - 208.7 / 474.3
 
 Timing model
 ------------
 
-There is one Liberty model a corner (SS, TT, FF), each written by ``write_timing_model`` in an OpenROAD session of its own from the routed database, its SPEF and the functional constraints. The constraints' driving cell is left out, so each arc starts at the pin. An input carries a scalar setup and hold per edge, and an output a clock-to-output table over its load. The models carry no derates and only the longest clock-to-output. Hold at a neighbour must therefore be judged from the shortest figures above, or by flat timing of the chip.
+There is one Liberty model a corner (SS, TT, FF), each written by ``write_timing_model`` in an OpenROAD session of its own from the routed database, its SPEF and the functional constraints. The constraints' ``set_driving_cell`` and ``set_load`` are left out (``flow/views_liberty.tcl``), so each arc starts at the pin and no output's arrival carries a load that the chip will add again. An input carries a scalar setup and hold per edge, and an output a clock-to-output table over its load. The models carry no derates and only the longest clock-to-output. Hold at a neighbour must therefore be judged from the shortest figures above, or by flat timing of the chip.
 
 ``scripts/check_liberty.py`` compares every arc of each model with flat timing of the hand-off netlist and SPEF at the same corner in ``sta``, one corner a session. It checks the groups ``in_``, ``ldpc_``, ``uci_``, ``ahb_``, scan and the two resets, and it fails on an arc out of tolerance, an arc that one side has and the other has not, a group with no arc, or a model or session that cannot be read. The flat session applies the model's own boundary: a step at every input, the sign-off load of 3 fF at every output, and no derates. The tolerance follows from how the arcs are made:
 
 * An input's setup and hold are the flat figures themselves, from the same timer, netlist and parasitics. Only the printed decimals and single-precision arithmetic differ, so the tolerance is 0.1 ps.
-* An output's table is the flat arrival plus the load table of the driving cell, on that cell's own load points. Read at 3 fF plus the model's pin capacitance, it interpolates exactly as the delay calculator does. What it leaves out is the delay of the boundary load through the wire from the driver to the pin. The flow puts a buffer at every functional output, the farthest 34.8 um from its pin in r8 (``ldpc_data[88]``). We allow 40 um of M5 at 19.3 ohm/um and a via stack, about 840 ohm, which with 3 fF gives a tolerance of 2.5 ps.
+* An output's table is the flat arrival plus the load table of the driving cell, on that cell's own load points. Read at 3 fF plus the model's pin capacitance, it interpolates exactly as the delay calculator does. What it leaves out is the delay of the boundary load through the wire from the driver to the pin. We allow 40 um of M5 at 19.3 ohm/um and a via stack, about 840 ohm, which with 3 fF gives a tolerance of 2.5 ps.
 
-A corner takes 196 to 209 s in ``sta`` at 2 threads, with 1.43 GB at most (r8 views). Each session also times two more boundaries, whose figures are for the chip and are not judged: the constraints' ``BUFx2_ASAP7_75t_R`` on every data input (measured from the pin) with 60 ps of slew on the clock pins, and then the constraints' derates. The worst growth of a figure over all ports was:
+The flow buffers every functional output at placement, but later repairs can drive a port from farther away. In run r10 ``ldpc_req_ready`` was driven by a repair buffer 110.2 um from its pin, and its model arcs missed flat timing by 4.6 to 5.1 ps. The ECO stage therefore puts a ``BUFx4_ASAP7_75t_L`` at the pin of every output whose driver is more than 40 um from it (``flow/port_buffers.tcl``, sourced by ``flow/eco.tcl``). In r11 this was one output (``5_4_eco.log``)::
+
+    Port buffer: ldpc_req_ready was driven 101.3 um from its pin
+    Port buffers: 1 outputs driven more than 40 um from their pins
+
+The 40 um limit holds by construction of that step, which measures each driver before the ECO's repairs and holds its buffers as don't-touch through them. The driver-to-pin distances of the final database were not measured in r11, so no farthest distance is given here.
+
+The r11 views pass the check at all three corners (``make views-timing`` in ``make signoff``, ``liberty: 0 failures at slow, typical, fast``). Every setup and hold arc agrees with flat timing to within 0.005 ps, since the worst of each group prints as 0.00. The worst output arc of each group is shorter in the model than in flat timing, as the missing wire delay predicts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outputs
+     - arcs a corner
+     - model less flat, SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``in_ready``
+     - 2
+     - -0.24
+     - -0.24
+     - -0.26
+   * - ``ldpc_*``
+     - 262
+     - -1.43 (``ldpc_data[89]``)
+     - -1.38
+     - -1.38
+   * - ``uci_*``
+     - 134
+     - -0.71 (``uci_last``)
+     - -0.70
+     - -0.70
+   * - ``ahb_*``
+     - 68
+     - -0.60 (``ahb_rdata[3]``)
+     - -0.56
+     - -0.56
+   * - ``scan_out``
+     - 32
+     - -0.27 (``scan_out[6]``)
+     - -0.26
+     - -0.27
+
+``ldpc_req_ready`` is now inside the LDPC figure.
+
+A corner takes 174 to 187 s in ``sta`` at 2 threads, with 1.54 GB at most (r11 views). Each session also times two more boundaries, whose figures are for the chip and are not judged: the constraints' ``BUFx2_ASAP7_75t_R`` on every data input (measured from the pin) with 60 ps of slew on the clock pins, and then the constraints' derates. The worst growth of a figure over all ports was (r11, from the flat tables that the check keeps in ``build/views/check``):
 
 .. list-table::
    :header-rows: 1
@@ -179,52 +226,47 @@ A corner takes 196 to 209 s in ``sta`` at 2 threads, with 1.43 GB at most (r8 vi
      - hold: driver, OCV (ps)
      - clock-to-output: slew, OCV (ps)
    * - SS
-     - +56.8, +41.2
-     - +12.3, +34.5
-     - +16.1, +54.6
+     - +67.2, +44.1
+     - +12.3, +33.2
+     - +16.2, +59.5
    * - TT
-     - +25.7, +32.8
-     - +10.5, +25.3
-     - +13.2, +38.8
+     - +33.5, +34.6
+     - +10.6, +24.5
+     - +13.3, +42.5
    * - FF
-     - +13.7, +28.6
-     - +8.5, +20.1
-     - +10.6, +30.3
+     - +16.9, +29.6
+     - +8.5, +19.9
+     - +10.6, +34.0
 
-The largest setup growth is on the scan inputs and ``ldpc_req_ctx``, whose pins load the driver with 23.2 fF and 20.7 fF. A chip timed with these models must add these figures as margin on the block's ports, or time the block flat.
-
-On the r8 views every input arc agrees to within 0.001 ps at all three corners. Every output arc is longer than flat timing, by up to 28.1 ps at SS, 18.4 ps at TT and 13.0 ps at FF, and 472 of the 498 output arcs of each corner are out of tolerance. Those within it have strong drivers (``ldpc_req_ready``, ``uci_req_ready``) or are scan outputs, whose missing wire delay hides the error. ``flow/views_liberty.tcl`` leaves out the constraints' driving cell but not their ``set_load``, and the parasitics are reduced with that load before ``write_timing_model`` sets the port loads aside. The arrivals thus keep the 3 fF load, and a chip adds its own load again. At FF this makes a neighbour's hold look up to 13 ps better than it is, on top of the model having no shortest path. A model written with the same steps and ``set_load`` left out as well (a trial in ``sta`` outside the flow, not yet in the views) brings every functional output within 1.6 ps at all corners. Two misses then remain, both from the scan ports that have no port buffer (``signoff/pending``, port buffers):
-
-* ``scan_out`` comes out up to 9.7 ps later in flat timing than in the model (28 of its 32 arcs at SS), because its drivers sit 45 to 247 um from the pins.
-* ``ahb_rdata[15]``, ``[29]`` and ``[31]`` rise up to 17.6 ps (SS), 10.1 ps (TT) and 3.0 ps (FF) later than the model says when ``scan_out[0]`` carries 3 fF, because the flop that launches them also drives ``scan_out[0]``. No arc of a model can carry that.
+The largest setup growth is on ``in_llr[93]`` and ``in_llr[89]`` (+67.2 and +67.1 ps at SS), whose pins load the driver with 18.1 fF and 17.9 fF in the SS model. A chip timed with these models must add these figures as margin on the block's ports, or time the block flat.
 
 LEF abstract
 ------------
 
-The abstract has the die as its size, every signal pin as one shape, the supply pins on M9 and obstructions over the layers that carry metal. ``scripts/check_lef_pins.py`` holds it to the pin-order file and the final database: the pin set, each pin's edge, layer and order along its edge, its shape against the placed pin, the outline, the supply pins against the database's M9 straps, and the obstructions against every wire, via, cell and strap on M1 to M9. On r8 all 494 signal pins and both supply pins agree, and the check passes. The dump of the database takes 17 s and 0.5 GB.
+The abstract has the die as its size, every signal pin as one shape, the supply pins on M9 and obstructions over the layers that carry metal. ``scripts/check_lef_pins.py`` holds it to the pin-order file and the final database: the pin set, each pin's edge, layer and order along its edge, its shape against the placed pin, the outline, the supply pins against the database's M9 straps, and the obstructions against every wire, via, cell and strap on M1 to M9. On r11 all 494 signal pins and both supply pins (12 M9 shapes each) agree, and the check passes. With its dump of the database it took 18 s in ``make views``. Its memory was not measured in r11.
 
 The obstructions on M1 to M7 end at x 265.356 um, where the block's metal ends, so a strip 2.16 um wide along the east edge is open on those layers. A chip route there is legal but runs inside the block's outline.
 
 Supplies and IR drop
 --------------------
 
-``VDD`` and ``VSS`` are twelve M9 straps each, 1.6 um wide, from y 2.151 to 166.329 um. ``VSS`` straps start at x 6.36 um and ``VDD`` straps at x 9.56 um, each repeating every 21.6 um.
+``VDD`` and ``VSS`` are twelve M9 straps each, 1.6 um wide, from y 2.151 to 166.329 um. ``VSS`` straps start at x 6.36 um and ``VDD`` straps at x 9.56 um, each repeating every 21.6 um (r11, the database dump of ``make views``).
 
-Sign-off of r8 feeds each net over the whole length of its M9 pins. With 166.4 mW at 0.7 V, the block's own static drop is 17.9 mV (2.56%) on ``VDD`` and 17.3 mV (2.47%) on ``VSS``. The limit of 3% per rail is shared between the levels, so the chip's grid from the bumps to the block's M9 pins has 3.1 mV (0.44%) on ``VDD`` and 3.7 mV (0.53%) on ``VSS``. Fed at bumps only, the drop along the M9 straps counts against the chip's share.
+Sign-off of r11 (its ir check) feeds each net over its 12 M9 pin shapes. With 167.4 mW at 0.7 V, the block's own static drop is 17.9 mV (2.56%) on ``VDD`` and 17.3 mV (2.47%) on ``VSS``, both worst at the UCI bank 3 macro (247.602, 29.664 um). The limit of 3% per rail is shared between the levels, so the chip's grid from the bumps to the block's M9 pins has 3.1 mV (0.44%) on ``VDD`` and 3.7 mV (0.53%) on ``VSS``. Fed at bumps only, the drop along the M9 straps counts against the chip's share.
 
 Scan
 ----
 
-Each chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Chain 0 holds the 741 ``hclk`` flops, chains 1 to 14 hold 1,025 ``clk`` flops each and chain 15 holds 1,023. ``SDFH`` has only QN, so every flop inverts. Every chain has an odd length, and ``scan_out[k]`` shows the inverse of the bit shifted in at ``scan_in[k]``. The scan-shift simulation of r8's final netlist shifts every chain through (``scripts/scan_shift.py``).
+Each chain k runs from ``scan_in[k]`` to ``scan_out[k]``. In r11 chain 0 holds the 1,511 ``hclk`` flops, chains 1 to 14 hold 1,046 ``clk`` flops each and chain 15 holds 1,040. ``SDFH`` has only QN, so every flop inverts, and the chains hold buffers but no inverter. Chain 0 has an odd length, and ``scan_out[0]`` shows the inverse of the bit shifted in at ``scan_in[0]``. Chains 1 to 15 have even lengths, so their outputs are not inverted. The scan-shift simulation of r11's final netlist (``scripts/scan_shift.py`` in ``make signoff``, Icarus, 1,639 shift cycles) shifts every chain through with these polarities.
 
 For shift, ``scan_en`` is held high and both clocks run at 100 MHz or less. The clock gates take ``scan_en`` as their test enable, so every gated flop shifts. The shift constraints (``kaunas_rcb_shift.sdc``) give the scan ports 4 ns of the 10 ns period, with chain 0's ports on ``hclk`` and the others on ``clk``. Both sign-off modes hold ``scan_en`` by case analysis, so its own switching is not timed by any run. It should change with both clocks stopped.
 
-Nine scan ports meet logic without a port buffer in r8. Their pins load a driver with up to 23.2 fF (``scan_in[12]``), and ``scan_out`` pins present up to 39.1 fF of wire.
+The stitching puts a buffer beside every scan input and output. Sign-off's electrical check of r11 finds no port that meets logic without a buffer, and the r11 models give a scan input at most 0.98 fF (FF) and a scan output at most 0.33 fF of pin capacitance.
 
 Power
 -----
 
-The bench's workload run (3,698.5 ns) gives the activity for sign-off's power at TT, 0.7 V. In r8 the block takes 166.4 mW (615.5 nJ over the run).
+The bench's workload run (3,698.5 ns) gives the activity for sign-off's power at TT, 0.7 V. In r11 the block takes 167.4 mW (619.0 nJ over the run, sign-off's power check).
 
 .. list-table::
    :header-rows: 1
@@ -234,13 +276,13 @@ The bench's workload run (3,698.5 ns) gives the activity for sign-off's power at
    * - macros
      - 138.0
    * - clock tree
-     - 11.8
+     - 12.2
    * - sequential
-     - 12.0
+     - 12.4
    * - combinational
-     - 4.6
-   * - total (internal 126.9, switching 9.2, leakage 2.7)
-     - 166.4
+     - 4.8
+   * - total (internal 127.5, switching 9.5, leakage 2.8)
+     - 167.4
 
 Estimates
 ---------
@@ -256,25 +298,28 @@ No port arc of the timing models starts or ends at a macro, so the models rest o
 Latency
 -------
 
-Without contention every bank writes 9 ``clk`` edges after its beat is taken, and the first drain beat is valid 7 cycles after the request is taken. The per-bank figures come from the testbench's workload and UCI runs, which print one ``BANK_LATENCY`` line per macro instance. In the testbench runs at the commit that the README names, all 20 banks measured 9 cycles.
+Without contention every bank writes 9 ``clk`` edges after its beat is taken, and the first beat of a drain is valid 7 cycles (LDPC) or 3 cycles (UCI) after the request is taken. The per-bank figures come from the testbench's workload and UCI runs, which print one ``BANK_LATENCY`` line per macro instance. In r11 ``make views-latency`` (``scripts/latency_table.py``) ran them on the RTL and on the hand-off netlist, and all 20 banks measured 9 cycles on both. The table is handed off as ``kaunas_rcb_latency.csv``.
 
 Hand-off views
 --------------
 
-``make views`` writes the hand-off set into ``build/views`` from the final database: the GDS, the scan-inserted netlist, the constraints of both modes and the flow's own, the LEF abstract, a Liberty model per corner, the SPEF and the pin-order file. The per-bank latency comes from the testbench. The views checks are these:
+``make views`` writes the hand-off set into ``build/views`` from the final database: the GDS, the scan-inserted netlist, the constraints of both modes and the flow's own, the LEF abstract, a Liberty model per corner, the SPEF, the pin-order file and a ``VERSION`` file with the release and commit (1.0 and ``ab1e548`` in r11). The per-bank latency table comes from the testbench. ``make signoff`` ran the views checks on r11, and all of them pass:
 
 .. list-table::
    :header-rows: 1
 
    * - command
      - checks
-     - r8
+     - r11
    * - ``python3 scripts/check_views.py``
      - every view present and readable
-     - pass
+     - pass, 11 of 11
    * - ``python3 scripts/check_lef_pins.py --netlist build/views/kaunas_rcb.v``
      - LEF pins, supplies and obstructions against the database and the pin-order file
-     - pass
-   * - ``python3 scripts/check_liberty.py``
+     - pass, 494 signal pins and 2 supply pins
+   * - ``make views-timing`` (``scripts/check_liberty.py``)
      - Liberty models against flat timing at SS, TT and FF
-     - fail, 1,416 output arcs
+     - pass, worst output arc 1.43 ps (tolerance 2.5 ps)
+   * - ``make views-latency`` (``scripts/latency_table.py``)
+     - write latency of every bank and drain latency, on the RTL and the hand-off netlist
+     - pass, 9 cycles on all 20 banks, drains 7 and 3

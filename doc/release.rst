@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 hands Kaunas-RCB, the flat ASAP7 combiner block ``kaunas_rcb``, to chip integration with the views that the integration notes describe. This is a draft. The release is not made yet, and its figures below are those of run r10 (Closure, in the run records).
+Release 1.0 hands Kaunas-RCB, the flat ASAP7 combiner block ``kaunas_rcb``, to chip integration with the views that the integration notes describe. The views come from run r11 (Closure, in the run records), made by ``make signoff`` in a fresh clone with an empty build folder.
 
 .. list-table::
    :header-rows: 1
@@ -10,23 +10,26 @@ Release 1.0 hands Kaunas-RCB, the flat ASAP7 combiner block ``kaunas_rcb``, to c
      - value
    * - version
      - 1.0 (``VERSION``, copied into the views with the commit they were built from)
-   * - commit
-     - entered when the release run is made
+   * - build inputs
+     - commit ``ab1e548``; the commit that records the release changes only records and documents
    * - layout run
-     - r10 for now
+     - r11
    * - sign-off verdict
-     - not signed off (r10: slack and clocks fail, each in ``signoff/pending``)
+     - ``SIGNOFF OPEN``, not signed off: 27 checks pass, clocks is open (``signoff/pending``)
 
 Signed off and open
 -------------------
 
-The block is not signed off. In r10's sign-off run every check passes but two. Among those that pass are rtl, equiv, gate-level simulation, clock crossings, electrical, DRC, LVS, routing, static IR drop, power and the latency and throughput goals. The project's own checks on the final layout pass for the scan shift through every chain, the SLVT share, the pin order, the LEF abstract, the latency table, the clock report and the presence of every view.
+The block is not signed off. In r11's sign-off run every check passes but clocks. Among those that pass are slack (setup +7.98 ps at SS, hold +4.3 ps at FF), electrical, rtl, equiv, gate-level simulation, clock crossings, DRC, LVS, routing, static IR drop (2.56%), power and the latency and throughput goals. The project's own checks on the final layout pass: the scan shift through every chain, the SLVT share, the pin order, the LEF abstract, the timing models against flat timing at every corner, the latency table, the clock report and the presence of every view.
 
-These are open, each with its figure:
+This is open:
 
-* Setup at SS misses by 0.24 ps on two endpoints, and hold at FF by 1.2 ps on one.
-* Clock-pin slew at TT is 114.2 ps on 20 pins, over the 60 ps limit, where the ECO moved late port registers up a tree level.
-* The timing models differ from flat timing by up to 5.1 ps on two LDPC clock-to-output arcs, over the 2.5 ps tolerance.
+* Port-register skew on ``clk``. ``u_store.g_bank[3].u_bank.sum_byte[1]`` is clocked 74.2 ps after the mean at SS and 51.8 ps after it at TT, against 50 ps. Bank 3's gated branch is late at its clock gate, and the fix needs a new placement or tree and route. It is the last flop of scan chain 15, which sign-off counts as a port register through ``scan_out[15]``. The registers of the functional ports lie within -29.5 to +28.1 ps of the mean at SS (``scripts/clock_report.py``), and in shift mode the scan ports have 4 ns of budget.
+
+``signoff run signoff/kaunas_rcb.toml --release`` on r11's build: it ended ``SIGNOFF FAIL``: 28 checks pass (record among them, against ``runs/signoff.csv``) and clocks fails, since the release bars allow no open item::
+
+    fail port_skew/func/SS/clk: 0.074228 ns (at most 0.05), u_store.g_bank[3].u_bank.sum_byte[1]$_DFF_P_/CLK at 0.4864, mean 0.4122; 1 of 1369 port registers over
+    SIGNOFF FAIL kaunas_rcb (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Not checked by any run: the scan capture cycle, the switching of ``scan_en``, and hold at the neighbours, which the models cannot show because they carry the longest clock-to-output only. Power, IR drop and macro timing rest on the macros' typical-only view and are estimates.
 

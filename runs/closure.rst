@@ -1,7 +1,7 @@
-Closure (runs r9 and r10)
-=========================
+Closure (runs r9 to r11)
+========================
 
-Run r8 ended with four failing sign-off checks: rtl, slack, clocks and electrical. We fixed each class at its cause and rebuilt from synthesis twice. Run r9 took the first set of fixes to a routed database, and a preview of sign-off's rtl check on its tree showed one cause left in synthesis. Run r10 takes that fix too, from synthesis to GDS, and the ECO stage on its routed database takes the residue. Both runs used 8 threads (``NUM_CORES = 8``).
+Run r8 ended with four failing sign-off checks: rtl, slack, clocks and electrical. We fixed each class at its cause and rebuilt from synthesis twice. Run r9 took the first set of fixes to a routed database, and a preview of sign-off's rtl check on its tree showed one cause left in synthesis. Run r10 takes that fix too, from synthesis to GDS, and the ECO stage on its routed database takes the residue. Run r11 fixes r10's misses at their causes and is the release run. Every run used 8 threads (``NUM_CORES = 8``).
 
 Class 1: rtl
 ------------
@@ -221,3 +221,107 @@ The own checks on the final layout: scan shift through all 16 chains, SLVT share
    :width: 100%
 
    Run r10, final layout.
+
+Run r11: the residue of r10
+---------------------------
+
+Run r11 takes four fixes of r10's misses, each at its cause, and rebuilds from synthesis. It is also the release run: ``make signoff`` in a fresh clone with an empty build folder, at 8 threads (see Stages and sign-off of r11 below).
+
+rtl. The five registers that differed in r10 were the walk's 4-bit ``relative_q`` and the four ``s0_expect_symbol`` flops that follow it. Yosys's ``fsm`` pass had taken ``relative_q`` for a state register and recoded it as 14 one-hot flops under the same name (synthesis log of r10: ``Found FSM state register kaunas_rcb.u_place.u_walk.relative_q``, ``Recoding FSM ... using `auto' encoding``). Sign-off's rtl check pairs a recoded machine on the synthesised netlist, which is why the preview passed, but not once the flops are scan flops with an inverted output. The 92 unpaired RTL registers were a second effect: the floorplan step's ``eliminate_dead_logic`` removes flops that drive nothing, such as the bits of the DMRS masks above each length, which the check lists as notes and does not fail. From commit ``1afe4fd`` synthesis leaves ``fsm`` out, so every register keeps its RTL encoding. A preview of the rtl check on r11's placed database (scan flops swapped and stitched) passed 6 of 6 items in 97 s, with no unpaired register and no point left to random runs.
+
+Clock-pin slew. The ECO now gives each group of late port registers a copy of its leaf buffer on the leaf buffer's input net (``flow/port_lift.tcl``), instead of moving the pins onto that net.
+
+Slack. Setup repair in the ECO aims at 12 ps (``flow/eco.tcl``), since r10's whole-block reroute moved setup by -6.5 ps. On r10 this cost 23 resized cells; a hold margin of 16 ps would have cost 5,461 hold buffers, so hold keeps the flow's 10 ps. A new stage after the ECO route, ``flow/eco_vt.tcl``, swaps the Vt flavour of cells on the paths that the new wires left below 2 ps: faster on setup paths, slower on hold paths, each swap kept only if its endpoint improves and the other kind of slack through the cell stays at its margin. The kit's LVT, RVT and SLVT views of a cell have the same size and pins and differ only in their Vt layers (checked on the LEF of NAND2x2 and HB1xp67), so the routed wires stay as they are; the stage stops if any cell moved, appeared or changed size. The resizer's own Vt move (``repair_timing -sequence vt_swap``) stopped with signal 11 in the global router's callbacks on the routed database, so the stage swaps with ``swapMaster``. On r10's routed database it took setup from -0.24 to +4.4 ps with 7 swaps and hold from -1.2 to +2.5 ps with one (two-corner session).
+
+Timing models. ``ldpc_req_ready`` was driven by a repair buffer 110.2 um from its pin in r10, and the models leave out the wire from the driver to the pin. The ECO puts a buffer at the pin of every output driven from more than 40 um, the wire that the tolerance allows (``flow/port_buffers.tcl``). On r10's routed database this was ``ldpc_req_ready`` alone; 32 more outputs had drivers 21 to 35 um away.
+
+Stages and sign-off of r11
+--------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` started in a fresh clone at commit ``1afe4fd`` with an empty build folder. The clone was brought to ``3d96a13`` while routing ran (two fixes of the Vt-swap stage, whose stage had not started), and to ``ab1e548`` after the first sign-off (below). Each time only the files of stages that had not run yet, or that were rebuilt, changed, and the stamps rebuild a stage by the content of its inputs, so the results are those of a clean checkout of ``ab1e548``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - r11
+   * - synthesis
+     - 115,115 cells, 17,461 flops (21 fewer than r10: ``relative_q`` keeps 4 bits), 19,821.1 um2 with macros
+   * - scan
+     - chain 0 on hclk with 1,511 flops, chains 1 to 14 with 1,046 and chain 15 with 1,040 on clk
+   * - clock tree
+     - 30 early port registers on 4 leaf nets got 4 delay cells, 911 hold buffers (2,165 in r10)
+   * - global route
+     - no overflow, setup +5.1 ps and hold +10.0 ps (flow, two corners), 30 slew buffers and 222 hold buffers
+   * - detailed route
+     - 0 violations after 57 minutes, 41.3 GB at 8 threads
+   * - ECO
+     - before: setup +1.7 ps, hold -0.1 ps; one output buffer (``ldpc_req_ready``, 101.3 um), 3 late port registers behind 2 new clock buffers, 31 slew buffers, 6 resized for setup (+12.2 ps), 157 hold buffers (+10.0 ps), 191 new cells and 401 nets to reroute
+   * - ECO route
+     - every signal net again, 0 violations after about 60 minutes
+   * - Vt swaps
+     - setup +8.0 ps and hold +8.5 ps after the route (two corners), so no swap was made
+   * - final
+     - 117,183 cells, 48.39% of the core for logic, flops, clock gates and macros (``scripts/clock_report.py``)
+
+The first sign-off failed routing, drc and lvs, and listed rtl, slack and clock-pin slew as pending rows that no longer fail::
+
+    fail gds/wires: 14 wires, vias or pins of the database are missing from the GDS: on M2 at 80.934 24.183 um, ...
+    fail rules/Corner_Spacing/M3: 8583 in .../routing/violations.txt ...
+    fail rule/V1.M2.EN.2: 27952 of 'enclosure of V1 by M2 on one side : 5nm' ...
+
+The Vt-swap stage had extracted parasitics in the session that then wrote the routed database, and extraction drops the router's patches. The rerouted database's DEF held 211,793 patch rectangles and the final one 508. From commit ``71836cb`` the extraction runs in a session of its own that writes only the SPEF (``flow/eco_extract.tcl``), and the final DEF again holds 211,793. The second sign-off, on the rebuilt final database, ended ``SIGNOFF OPEN``: 27 checks pass and clocks is open on one port register::
+
+    port_skew/func/SS/clk fail 0.074228 ns (at most 0.05), u_store.g_bank[3].u_bank.sum_byte[1]$_DFF_P_/CLK at 0.4864, mean 0.4122; 1 of 1369 port registers over
+    port_skew/func/TT/clk fail 0.051795 ns (at most 0.05), ... at 0.359, mean 0.3072
+    port_skew/func/FF/clk pass 0.039885 ns (at most 0.05)
+    SIGNOFF OPEN kaunas_rcb (not signed off): 27 passed; open: clocks
+
+``sum_byte[1]`` of bank 3 is the last flop of scan chain 15, so sign-off counts it as a port register through ``scan_out[15]``, and it is on bank 3's gated branch. At SS its clock gate's output arrives at 452.2 ps (late arrival, flat timing of the final netlist), because the tree builder put three delay buffers ahead of the gate, and the branch's buffers then take the leaves to about 527 ps. The ECO gave the register a copy of its leaf buffer on the branch's first net, the highest place below the gate, and that brought it to 486.4 ps against the mean of 412.2 ps. A stitching that ends chain 15 on a flop of an early branch, or a clock gate of its own ahead of the delay buffers, would reach the window, and either needs a new placement or tree and route. It stays in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off item
+     - r10
+     - r11
+   * - setup, func, SS
+     - -0.24 ps on 2 endpoints
+     - +7.98 ps
+   * - hold, FF, func and shift
+     - -1.2 ps on 1 endpoint
+     - +4.3 ps
+   * - clock-pin slew, TT
+     - 114.2 ps on 20 pins (limit 60)
+     - 44.9 ps
+   * - port-register skew, clk, SS and TT
+     - 38.5 ps, within 50
+     - 74.2 ps and 51.8 ps on 1 register
+   * - rtl
+     - 5 registers differ, 92 unpaired
+     - 6 of 6 items proved
+   * - DRC, LVS, routing
+     - clean
+     - clean
+   * - static IR drop, VDD
+     - 2.56%
+     - 2.56%
+   * - power (workload)
+     - 167.5 mW
+     - 167.4 mW
+
+``make signoff`` ended ``10 passed, 1 failed``, the failure being the sign-off verdict. The own checks on the final layout all pass (48 minutes for the rerun from the extraction session on):
+
+* Scan shift through all 16 chains, SLVT share 0.97% of 117,183 cells, pin order and scan targets, LEF pins, the clock report and the four-state check.
+* The timing models at SS, TT and FF. Every arc is within its tolerance, and the worst output arc is 1.43 ps off (``ldpc_data[89]``, tolerance 2.5 ps). In r10 two LDPC arcs were off by 4.6 to 5.1 ps.
+* The latency table, with 9 cycles on all 20 banks and drains of 7 and 3 cycles, on the RTL and the hand-off netlist.
+
+``signoff run signoff/kaunas_rcb.toml --release`` on the same build: it ended ``SIGNOFF FAIL``: 28 checks pass (record among them, against ``runs/signoff.csv``) and clocks fails, since the release bars allow no open item::
+
+    fail port_skew/func/SS/clk: 0.074228 ns (at most 0.05), u_store.g_bank[3].u_bank.sum_byte[1]$_DFF_P_/CLK at 0.4864, mean 0.4122; 1 of 1369 port registers over
+    SIGNOFF FAIL kaunas_rcb (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. figure:: img/final_r11.png
+   :width: 100%
+
+   Run r11, final layout.

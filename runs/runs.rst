@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run that decided something, newest last. Placement runs take their timing from the flow's own report (``flow/report.tcl``): setup at SS and hold at FF in func mode, with the SDC's derates and uncertainty and ideal clocks before the tree. Run r8 and r10 take it from sign-off on the extracted layout, and r9 from the ECO stage's extraction. Overflow and DRC columns stay empty until a run reaches global and detailed routing.
+Every run that decided something, newest last. Placement runs take their timing from the flow's own report (``flow/report.tcl``): setup at SS and hold at FF in func mode, with the SDC's derates and uncertainty and ideal clocks before the tree. Runs r8, r10 and r11 take it from sign-off on the extracted layout, and r9 from the ECO stage's extraction. Overflow and DRC columns stay empty until a run reaches global and detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -116,4 +116,13 @@ Every run that decided something, newest last. Placement runs take their timing 
      - 0 router violations after the ECO route, DRC clean on the sampled windows
      - 16,402 cell area in sign-off, 114,973 cells after synthesis
      - :doc:`closure`
-
+   * - full r11 (release 1.0)
+     - ``ab1e548`` in a fresh clone by ``make signoff`` (no state-machine recoding, ECO output buffers and lift buffers, Vt-swap stage, separate extraction)
+     - GDS, ECO, hand-off views and full sign-off
+     - +7.98 (sign-off, extracted, propagated clocks)
+     - 0
+     - +4.3
+     - 0
+     - 0 router violations, DRC clean on the sampled windows
+     - 16,381 cell area in sign-off, 115,115 cells after synthesis
+     - :doc:`closure`
