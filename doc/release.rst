@@ -26,7 +26,7 @@ This is open:
 
 * Port-register skew on ``clk``. ``u_store.g_bank[3].u_bank.sum_byte[1]`` is clocked 74.2 ps after the mean at SS and 51.8 ps after it at TT, against 50 ps. Bank 3's gated branch is late at its clock gate, and the fix needs a new placement or tree and route. It is the last flop of scan chain 15, which sign-off counts as a port register through ``scan_out[15]``. The registers of the functional ports lie within -29.5 to +28.1 ps of the mean at SS (``scripts/clock_report.py``), and in shift mode the scan ports have 4 ns of budget.
 
-``signoff run signoff/kaunas_rcb.toml --release`` on r11's build: it ended ``SIGNOFF FAIL``: 28 checks pass (record among them, against ``runs/signoff.csv``) and clocks fails, since the release bars allow no open item::
+``signoff run signoff/kaunas_rcb.toml --release`` on r11's build ended ``SIGNOFF FAIL``. 28 checks pass (record among them, against ``runs/signoff.csv``) and clocks fails, since the release bars allow no open item::
 
     fail port_skew/func/SS/clk: 0.074228 ns (at most 0.05), u_store.g_bank[3].u_bank.sum_byte[1]$_DFF_P_/CLK at 0.4864, mean 0.4122; 1 of 1369 port registers over
     SIGNOFF FAIL kaunas_rcb (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -316,7 +316,7 @@ The Vt-swap stage had extracted parasitics in the session that then wrote the ro
 * The timing models at SS, TT and FF. Every arc is within its tolerance, and the worst output arc is 1.43 ps off (``ldpc_data[89]``, tolerance 2.5 ps). In r10 two LDPC arcs were off by 4.6 to 5.1 ps.
 * The latency table, with 9 cycles on all 20 banks and drains of 7 and 3 cycles, on the RTL and the hand-off netlist.
 
-``signoff run signoff/kaunas_rcb.toml --release`` on the same build: it ended ``SIGNOFF FAIL``: 28 checks pass (record among them, against ``runs/signoff.csv``) and clocks fails, since the release bars allow no open item::
+``signoff run signoff/kaunas_rcb.toml --release`` on the same build ended ``SIGNOFF FAIL``. 28 checks pass (record among them, against ``runs/signoff.csv``) and clocks fails, since the release bars allow no open item::
 
     fail port_skew/func/SS/clk: 0.074228 ns (at most 0.05), u_store.g_bank[3].u_bank.sum_byte[1]$_DFF_P_/CLK at 0.4864, mean 0.4122; 1 of 1369 port registers over
     SIGNOFF FAIL kaunas_rcb (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -45,7 +45,7 @@ Closed:
 - The flow from RTL to GDS with the fixed outline, buffered scan ports, scan chains stitched by clock gate, port-register skew steps after the tree and in the ECO, repair margins, and scripted stages on the routed database: the ECO with its whole-block route (`flow/eco.tcl`, `flow/eco_route.tcl`), an extraction session (`flow/eco_extract.tcl`) and Vt swaps without new wires (`flow/eco_vt.tcl`).
 - Sign-off run of r11: 27 checks pass, among them slack, electrical, rtl, equiv, gatesim, crossings, DRC, LVS, routing, IR drop, power and the goals.
 - Hand-off views (`make views`) with their own checks, all passing on r11: LEF against the database and the pin order, timing models within tolerance of flat timing at SS, TT and FF (worst output arc 1.43 ps against 2.5 ps), latency table, views present and readable. Integration notes and release note in `doc/`.
-- CI (`make ci`): model, cases, four-state check, the address-lane proof and its broken copy, the UCI gate proof, the latency table's self-test, sign-off lock, design, bench, coverage and mutants, flow to placement, floorplan and scan targets, SLVT share, scan shift with its broken-chain self-test, early sign-off. Commit `47b0d7d` ran it in a fresh clone with an empty build folder and an empty HOME: 15 passed, 0 failed, 15 minutes.
+- CI (`make ci`): model, cases, four-state check, the address-lane proof and its broken copy, the UCI gate proof, the latency table's self-test, sign-off lock, design, bench, coverage and mutants, flow to placement, floorplan and scan targets, SLVT share, scan shift with its broken-chain self-test, early sign-off. Commit `8fa09f5` ran it in a fresh clone with an empty build folder and an empty HOME: 15 passed, 0 failed, 13 minutes.
 
 Open (each in `signoff/pending`):
 - Port-register skew on `clk`: `u_store.g_bank[3].u_bank.sum_byte[1]` is clocked 74.2 ps after the mean at SS and 51.8 ps at TT (limit 50 ps). It is the last flop of scan chain 15, so sign-off counts it as a port register through `scan_out[15]`, and it sits on bank 3's gated branch. That branch reaches its clock gate at 452 ps (SS, late arrival) behind three delay buffers that the tree builder put ahead of the gate. The ECO gave the register a clock buffer of its own one level up, which is as high as it can go below the gate. The fix is a stitching that ends chain 15 on a flop of an early branch, or a clock gate of its own for the register, and it needs a new placement or tree and route.
