@@ -203,18 +203,121 @@ proc buffer_port {block master name} {
   $buffer setPlacementStatus PLACED
 }
 
+# CHAIN ENDS
+# The first and last flop of a chain are port registers through scan_in and
+# scan_out, and sign-off holds port registers within 50 ps of the mean clock
+# arrival. A flop behind a clock gate arrives where the tree puts its gate,
+# which can be far from the mean, and the ECO cannot move it to an earlier
+# clock buffer without leaving its gate. So every chain starts and ends on a
+# flop that no clock gate drives, and ends on no first synchroniser stage.
+# Where the serpentine's end flop is gated, the nearest ungated flop of the
+# domain that is not already a chain's end is moved there, from its own
+# chain if need be.
+# The table of gated flops is made once: reading a flop's clock net for its
+# driver would walk the whole clock net for each ungated flop.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach sink [[$iterm getNet] getITerms] {
+      set ::scan_gated([$sink getInst]) 1
+    }
+  }
+}
+set gated_flops 0
+foreach flop $flops {
+  if {[info exists ::scan_gated($flop)]} {
+    incr gated_flops
+  }
+}
+puts "Scan chains: $gated_flops of [llength $flops] flops behind clock gates"
+
+proc gated {flop} {
+  return [info exists ::scan_gated($flop)]
+}
+
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# Returns the chains with flop `at` (0 or end) of chain `index` replaced by
+# the nearest suitable flop; `taken` holds the flops that are ends already.
+proc fix_end {chains index at taken} {
+  upvar #0 ::scan_first_stage first_stage
+  set links [lindex $chains $index]
+  set current [lindex $links $at]
+  if {![gated $current] && !($at eq "end" && $first_stage($current))} {
+    return $chains
+  }
+  set best ""
+  set best_distance 0
+  set chain_index 0
+  foreach chain $chains {
+    set position 0
+    foreach flop $chain {
+      if {$flop ni $taken && ![gated $flop] && !($at eq "end" && $first_stage($flop))} {
+        set d [distance $current $flop]
+        if {$best eq "" || $d < $best_distance} {
+          set best [list $chain_index $position]
+          set best_distance $d
+        }
+      }
+      incr position
+    }
+    incr chain_index
+  }
+  if {$best eq ""} {
+    error "no ungated flop left for the $at of scan chain $index"
+  }
+  lassign $best from position
+  set flop [lindex $chains $from $position]
+  lset chains $from [lreplace [lindex $chains $from] $position $position]
+  set links [lindex $chains $index]
+  if {$at eq "end"} {
+    lappend links $flop
+  } else {
+    set links [linsert $links 0 $flop]
+  }
+  lset chains $index $links
+  return $chains
+}
+
+# ORFS sources this script inside a procedure, so the table that fix_end
+# reads is made global.
+array set ::scan_first_stage [array get first_stage]
 set port 0
 foreach clock {hclk clk} {
   set ordered [serpentine $members($clock) $band]
   set count $chains($clock)
   set size [expr {int(ceil([llength $ordered] / double($count)))}]
+  set domain_chains {}
   for {set chain 0} {$chain < $count} {incr chain} {
-    set links [lrange $ordered [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]]
-    if {$first_stage([lindex $links end])} {
-      set links [concat [lrange $links 0 end-2] [lindex $links end] [lindex $links end-1]]
+    lappend domain_chains [lrange $ordered [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]]
+  }
+  set moved 0
+  for {set chain 0} {$chain < $count} {incr chain} {
+    foreach at {0 end} {
+      set taken {}
+      foreach links $domain_chains {
+        lappend taken [lindex $links 0] [lindex $links end]
+      }
+      set before [lindex $domain_chains $chain $at]
+      set domain_chains [fix_end $domain_chains $chain $at $taken]
+      if {[lindex $domain_chains $chain $at] ne $before} {
+        incr moved
+      }
     }
-    if {$first_stage([lindex $links end])} {
-      error "scan chain $port ends on the synchroniser stage [[lindex $links end] getName]"
+  }
+  puts "Scan chains on $clock: $moved gated or synchroniser ends replaced by ungated flops"
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set links [lindex $domain_chains $chain]
+    foreach at {0 end} {
+      set flop [lindex $links $at]
+      if {[gated $flop] || ($at eq "end" && $first_stage($flop))} {
+        error "scan chain $port has the gated or synchroniser flop [$flop getName] at its $at"
+      }
     }
     set net [port_net $block "scan_in\[$port\]"]
     foreach flop $links {
@@ -230,7 +333,8 @@ foreach clock {hclk clk} {
     foreach name [list "scan_in\[$port\]" "scan_out\[$port\]"] {
       buffer_port $block $port_buffer $name
     }
-    puts [format "Scan chain %2d: %s, %d flops" $port $clock [llength $links]]
+    puts [format "Scan chain %2d: %s, %d flops, from %s to %s" $port $clock [llength $links] \
+      [[lindex $links 0] getName] [[lindex $links end] getName]]
     incr port
   }
 }
