@@ -20,9 +20,20 @@ foreach corner {slow fast} {
   read_spef -corner $corner $results/5_5_rerouted.spef
 }
 
+# The summary takes the worst path of the same search as the reports. After
+# swapMaster the timer's running worst slack (worst_slack_cmd) can be stale:
+# in run r12 it read -855.0 ps after 39 swaps, while the report beside it and
+# a fresh session on the written database read +4.8 ps.
+proc vt_worst {kind} {
+  set path [lindex [find_timing_paths -path_delay $kind -sort_by_slack] 0]
+  if {$path eq ""} {
+    error "Vt swap: no $kind path to report"
+  }
+  return [get_property $path slack]
+}
 proc vt_summary {stage} {
-  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set setup [vt_worst max]
+  set hold [vt_worst min]
   puts "Vt swap $stage: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
 }
 proc vt_reports {stage} {

@@ -69,6 +69,9 @@ Every check that the project writes was run once on an input that must fail. Sig
    * - ``flow/eco_vt.tcl``, its unit check (a pin's slack and the timer's worst slack must agree in ps)
      - the first version of the stage, which read the first path of an unsorted search (a path of another group)
      - ``Vt swap: endpoint slack 525.304382 is not in ps (worst -0.24036328579179067 ps)``, the stage stops with an error
+   * - ``flow/place.tcl``, its check that no chain starts or ends on a flop behind a clock gate, nor ends on a first synchroniser stage
+     - a scratch copy of the stitching without the end selection, on r11's database before global placement (``3_2_place_iop.odb``)
+     - ``scan chain 0 has the gated or synchroniser flop u_ahb_regs.g_word\[48\].g_stored.value\[0\]$_DFF_P_ at its 0``, the stage stops with an error
    * - ``tests/test_model.py``
      - the model with the RV order (0, 2, 1, 3)
      - two checks failed, exit 1
