@@ -157,7 +157,7 @@ Found during implementation
      - Pushes always write the buffer array, and the core registers the drain requests before the commit check. A request made in the cycle of a commit waits for that commit's transmission.
      - placement run r3, ``uci`` (drain-order sequence)
    * - I4
-     - While an LDPC drain streams at full rate the input takes about 520 per mille (520 in the ``harq`` run of r11's sign-off, the release run), where losing one cycle in eight would allow 875. Each drain read stalls the crossbar, and the registered ``in_ready`` then loses about four input cycles.
+     - While an LDPC drain streams at full rate the input takes about 520 per mille (520 in the ``harq`` run of r12's sign-off, the release run of 1.1), where losing one cycle in eight would allow 875. Each drain read stalls the crossbar, and the registered ``in_ready`` then loses about four input cycles.
      - minor
      - None yet. The specification sets no input rate during a drain.
      - ``harq`` (input rate at least 250 per mille during a drain)

@@ -44,7 +44,7 @@ The width is sqrt(43,285 x 1.6) = 263.2 um, rounded to a whole number of double 
      - 168.480
      - 45,071.1
 
-The die area is held by the sign-off goal of 44,950 to 45,200 um2. The netlist of run r9, which keeps every RTL register as its own flop, has 13,793.8 um2 of cells and 1,206.6 um2 of scan swap, so it fills the same core to 47.3%. The release run r11 ends at 117,183 cells, which with the clock tree, the hold buffers and the macros fill 48.39% of the core (``scripts/clock_report.py``).
+The die area is held by the sign-off goal of 44,950 to 45,200 um2. The netlist of run r9, which keeps every RTL register as its own flop, has 13,793.8 um2 of cells and 1,206.6 um2 of scan swap, so it fills the same core to 47.3%. The release run r12 ends at 117,106 cells, which with the clock tree, the hold buffers and the macros fill 48.40% of the core (``scripts/clock_report.py``).
 
 Banks and channels
 ------------------
@@ -174,7 +174,7 @@ The flow is the OpenROAD flow scripts with the project's own hooks, driven by ``
 
 * Synthesis maps registers to ``DFFHQNx1`` alone, keeps their names, and maps logic to LVT cells without the kit's adder cells.
 * The floorplan step sets the fixed outline, places the pins, and swaps every flop for ``SDFHx<n>`` in the database, joining SE to ``scan_en``. The stock scan insertion fails on this kit.
-* After global placement, sixteen chains are stitched: one for the 1,511 ``hclk`` flops and fifteen of 1,040 to 1,046 ``clk`` flops (run r11). The flops behind one clock gate are taken together, in a serpentine of their own, and the gate groups follow each other in the serpentine order of their centres, so neighbours in a chain share a branch of the clock tree. No chain ends on a synchroniser's first stage. Each scan input and output gets a buffer beside its pin. ``SDFH`` has only QN, so the chains invert at every flop.
+* After global placement, sixteen chains are stitched: one for the 1,511 ``hclk`` flops and fifteen of 1,039 to 1,048 ``clk`` flops (run r12). The flops behind one clock gate are taken together, in a serpentine of their own, and the gate groups follow each other in the serpentine order of their centres, so neighbours in a chain share a branch of the clock tree. Every chain starts and ends on a flop that no clock gate drives, because those flops are port registers and a gated flop's clock arrival is set by its gate. A gated end is swapped for the nearest ungated flop of the domain. No chain ends on a synchroniser's first stage. Each scan input and output gets a buffer beside its pin. ``SDFH`` has only QN, so the chains invert at every flop.
 * The first and last flop of each chain are port registers for the skew window, as are the registers on the functional port paths. After the tree, any of them that is clocked more than 25 ps before the mean (as the flow's two-corner timer reads it) gets a delay cell ahead of its clock pin.
 * Global placement is timing-driven, and setup timing is repaired once after buffering, before the cells are legalised.
 * The flow times the functional constraints with ``scan_en`` left free, so the shift paths get hold repair. The constraints are read again after the clock tree is built, because the port budgets count from the mean clock arrival.

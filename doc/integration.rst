@@ -1,14 +1,14 @@
 Integration notes
 =================
 
-Kaunas-RCB is one flat ASAP7 block, ``kaunas_rcb``, with two clocks, two resets, four interfaces and sixteen scan chains. This note lists what chip integration needs beyond the interface note. Layout figures are from run r11, the release run, which ``make signoff`` built in a fresh clone (Closure, in the run records), and each names the command that gave it. The views of r11 carry commit ``ab1e548``. Sign-off of r11 ended ``SIGNOFF OPEN`` on one port register's clock arrival (section Clocks), so the block is not signed off.
+Kaunas-RCB is one flat ASAP7 block, ``kaunas_rcb``, with two clocks, two resets, four interfaces and sixteen scan chains. This note lists what chip integration needs beyond the interface note. Layout figures are from run r12, the release run of 1.1, which ``make signoff`` built in a fresh clone from r11's synthesis and floorplan (Closure, in the run records), and each names the command that gave it. The views of r12 carry commit ``5eca4b6``. Sign-off of r12 ended ``SIGNOFF PASS`` with 28 checks passed, so the block is signed off.
 
 Placement and pins
 ------------------
 
 The demapper and both decoders abut the south edge. The south pins run west to east in the neighbours' order: demapper input (handshake, tags, then lanes 0 to 15), LDPC drain (request, handshake, then lanes 0 to 15), UCI drain (request, handshake, then lanes 0 to 7). Each lane's eight bits are adjacent. The AHB-Lite port with ``hclk`` and ``hresetn`` is on the west edge, and ``clk``, ``rst_n`` and the scan ports are on the north edge. The order is kept in one pin-order file (``flow/kaunas_rcb.pins``), which the flow reads and a check script compares with the placed pins.
 
-The die is 267.516 x 168.480 um. The pins of r11 lie as follows (the dump of ``6_final.odb`` that ``scripts/check_lef_pins.py`` writes in ``make views``):
+The die is 267.516 x 168.480 um. The pins of r12, unchanged from r11, lie as follows (the dump of ``6_final.odb`` that ``scripts/check_lef_pins.py`` writes in ``make views``):
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +49,7 @@ The die is 267.516 x 168.480 um. The pins of r11 lie as follows (the dump of ``6
 Clocks
 ------
 
-Both clocks enter at their pins and are buffered inside the block. The insertion delay from the pin to the registers at each corner is given below (run r11, ``scripts/clock_report.py`` in ``make signoff``, flat timing with the SPEF, midway between early and late arrival). The timing models carry the same tree as a min and max clock-tree path on each clock pin (``scripts/check_liberty.py`` on the r11 views).
+Both clocks enter at their pins and are buffered inside the block. The insertion delay from the pin to the registers at each corner is given below (run r12, ``scripts/clock_report.py`` in ``make signoff``, flat timing with the SPEF, midway between early and late arrival). The timing models carry the same tree as a min and max clock-tree path on each clock pin (``scripts/check_liberty.py`` on the r12 views).
 
 .. list-table::
    :header-rows: 1
@@ -61,38 +61,38 @@ Both clocks enter at their pins and are buffered inside the block. The insertion
      - model's tree path, rise (ps)
    * - ``clk``
      - SS
-     - 376.9 / 412.2 / 494.3
-     - 117.4
-     - 307.8 to 494.3
+     - 371.3 / 416.4 / 484.6
+     - 113.3
+     - 304.7 to 485.7
    * - ``clk``
      - TT
-     - 279.3 / 307.2 / 365.2
-     - 85.9
-     - 230.4 to 365.3
+     - 278.0 / 311.7 / 361.1
+     - 83.1
+     - 229.3 to 361.9
    * - ``clk``
      - FF
-     - 223.9 / 247.5 / 292.8
-     - 68.8
-     - 185.8 to 293.0
+     - 224.4 / 252.5 / 291.5
+     - 67.0
+     - 186.7 to 292.4
    * - ``hclk``
      - SS
-     - 191.6 / 246.2 / 252.6
-     - 61.0
-     - 180.5 to 249.5
+     - 190.5 / 246.1 / 252.1
+     - 61.6
+     - 179.3 to 248.8
    * - ``hclk``
      - TT
-     - 143.1 / 180.6 / 185.9
-     - 42.7
-     - 135.6 to 183.9
+     - 142.1 / 180.5 / 184.5
+     - 42.4
+     - 134.6 to 182.5
    * - ``hclk``
      - FF
-     - 115.4 / 143.5 / 148.1
-     - 32.7
-     - 110.0 to 146.8
+     - 114.6 / 143.4 / 146.9
+     - 32.3
+     - 109.3 to 145.6
 
-The port budgets count from the mean arrival. The chip's tree must therefore reach the block's clock pin earlier than the neighbours' registers by the mean insertion delay of that corner, 412.2 ps for ``clk`` at SS. At SS the registers of the functional ports lie from 29.5 ps before to 28.1 ps after the ``clk`` mean, and the AHB-Lite registers from 20.6 ps before to 6.5 ps after the ``hclk`` mean (clock report of r11).
+The port budgets count from the mean arrival. The chip's tree must therefore reach the block's clock pin earlier than the neighbours' registers by the mean insertion delay of that corner, 416.4 ps for ``clk`` at SS. At SS the registers of the functional ports lie from 31.0 ps before to 47.1 ps after the ``clk`` mean, and the AHB-Lite registers from 21.0 ps before to 6.0 ps after the ``hclk`` mean (clock report of r12).
 
-Sign-off's clocks check also counts the registers at the scan ports, and on r11 it fails on one of them. ``u_store.g_bank[3].u_bank.sum_byte[1]``, whose output is ``scan_out[15]``, is clocked 74.2 ps after the mean at SS (486.4 ps against 412.2 ps) and 51.8 ps after it at TT, where the window is 50 ps. At FF it is 39.9 ps. The other 1,368 ``clk`` port registers and all 1,502 ``hclk`` ones are inside their windows. This is the open item of r11's sign-off (Closure, in the run records, gives the cause).
+Sign-off's clocks check also counts the registers at the scan ports, and on r12 all 1,364 ``clk`` port registers and all 1,502 ``hclk`` ones are inside their windows. The latest ``clk`` one is the output register of ``uci_data[53]``, clocked 47.1 ps after the mean at SS (463.4 ps against 416.4 ps), 31.1 ps after it at TT and 21.9 ps at FF, where the window is 50 ps. The farthest ``hclk`` one, ``u_ahb_regs.pending``, is clocked 21.0 ps before the mean at SS, where the window is 125 ps.
 
 Resets
 ------
@@ -131,7 +131,7 @@ Budgets count from the mean clock arrival at the block's registers. Every port i
 * The demapper launches ``in_valid``, the tags and the LLRs so that they arrive within 400 ps of the ``clk`` edge, and holds them until the edge. It samples ``in_ready`` with at most 400 ps of wire and setup.
 * The LDPC decoder has 450 ps for ``ldpc_req_valid``, ``ldpc_req_ctx`` and ``ldpc_ready`` into the block and for the data, valid and last coming out. The UCI decoder has 500 ps on its ports.
 * The AHB-Lite fabric has 1.1 ns of the 2.5 ns ``hclk`` cycle in both directions.
-* Every budget has a minimum of 0. A neighbour holds its outputs into the block until the edge, and its own registers' hold on the block's outputs is met from the block's shortest clock-to-output. These are listed below from the pin, without derates (``scripts/check_liberty.py`` in ``make views-timing``, r11 views). Less the mean insertion delay, they leave a receiving register at FF 62 ps (LDPC), 59 ps (UCI), 70 ps (AHB) and 128 ps (demapper).
+* Every budget has a minimum of 0. A neighbour holds its outputs into the block until the edge, and its own registers' hold on the block's outputs is met from the block's shortest clock-to-output. These are listed below from the pin, without derates (``scripts/check_liberty.py`` in ``make views-timing``, r12 views). Less the mean insertion delay, they leave a receiving register at FF 55 ps (LDPC), 68 ps (UCI), 74 ps (AHB) and 139 ps (demapper).
 
 .. list-table::
    :header-rows: 1
@@ -141,25 +141,25 @@ Budgets count from the mean clock arrival at the block's registers. Every port i
      - at TT (ps)
      - at FF (ps)
    * - ``in_ready``
-     - 624.4 / 743.6
-     - 467.1 / 552.1
-     - 375.5 / 441.6
+     - 648.5 / 775.9
+     - 486.0 / 577.8
+     - 391.7 / 464.3
    * - ``ldpc_*``
-     - 535.9 / 778.8
-     - 391.6 / 572.0
-     - 309.9 / 452.8
+     - 528.1 / 802.0
+     - 386.7 / 590.7
+     - 307.4 / 470.3
    * - ``uci_*``
-     - 528.6 / 777.7
-     - 388.3 / 567.7
-     - 306.2 / 449.0
+     - 545.1 / 808.2
+     - 402.2 / 591.7
+     - 320.6 / 471.1
    * - ``ahb_*``
-     - 383.2 / 1173.5
-     - 275.0 / 837.5
-     - 213.7 / 669.6
+     - 390.6 / 1152.8
+     - 280.3 / 819.9
+     - 217.5 / 667.8
    * - ``scan_out``
-     - 368.6 / 833.8
-     - 266.9 / 604.2
-     - 208.7 / 474.3
+     - 394.2 / 846.6
+     - 284.5 / 613.6
+     - 220.0 / 483.1
 
 Timing model
 ------------
@@ -171,14 +171,14 @@ There is one Liberty model a corner (SS, TT, FF), each written by ``write_timing
 * An input's setup and hold are the flat figures themselves, from the same timer, netlist and parasitics. Only the printed decimals and single-precision arithmetic differ, so the tolerance is 0.1 ps.
 * An output's table is the flat arrival plus the load table of the driving cell, on that cell's own load points. Read at 3 fF plus the model's pin capacitance, it interpolates exactly as the delay calculator does. What it leaves out is the delay of the boundary load through the wire from the driver to the pin. We allow 40 um of M5 at 19.3 ohm/um and a via stack, about 840 ohm, which with 3 fF gives a tolerance of 2.5 ps.
 
-The flow buffers every functional output at placement, but later repairs can drive a port from farther away. In run r10 ``ldpc_req_ready`` was driven by a repair buffer 110.2 um from its pin, and its model arcs missed flat timing by 4.6 to 5.1 ps. The ECO stage therefore puts a ``BUFx4_ASAP7_75t_L`` at the pin of every output whose driver is more than 40 um from it (``flow/port_buffers.tcl``, sourced by ``flow/eco.tcl``). In r11 this was one output (``5_4_eco.log``)::
+The flow buffers every functional output at placement, but later repairs can drive a port from farther away. In run r10 ``ldpc_req_ready`` was driven by a repair buffer 110.2 um from its pin, and its model arcs missed flat timing by 4.6 to 5.1 ps. The ECO stage therefore puts a ``BUFx4_ASAP7_75t_L`` at the pin of every output whose driver is more than 40 um from it (``flow/port_buffers.tcl``, sourced by ``flow/eco.tcl``). In r12 this was again one output (``5_4_eco.log``)::
 
     Port buffer: ldpc_req_ready was driven 101.3 um from its pin
     Port buffers: 1 outputs driven more than 40 um from their pins
 
-The 40 um limit holds by construction of that step, which measures each driver before the ECO's repairs and holds its buffers as don't-touch through them. The driver-to-pin distances of the final database were not measured in r11, so no farthest distance is given here.
+The 40 um limit holds by construction of that step, which measures each driver before the ECO's repairs and holds its buffers as don't-touch through them. The driver-to-pin distances of the final database were not measured in r12, so no farthest distance is given here.
 
-The r11 views pass the check at all three corners (``make views-timing`` in ``make signoff``, ``liberty: 0 failures at slow, typical, fast``). Every setup and hold arc agrees with flat timing to within 0.005 ps, since the worst of each group prints as 0.00. The worst output arc of each group is shorter in the model than in flat timing, as the missing wire delay predicts:
+The r12 views pass the check at all three corners (``make views-timing`` in ``make signoff``, ``liberty: 0 failures at slow, typical, fast``). Every setup and hold arc agrees with flat timing to within 0.005 ps, since the worst of each group prints as 0.00. The worst output arc of each group is shorter in the model than in flat timing, as the missing wire delay predicts:
 
 .. list-table::
    :header-rows: 1
@@ -190,14 +190,14 @@ The r11 views pass the check at all three corners (``make views-timing`` in ``ma
      - FF (ps)
    * - ``in_ready``
      - 2
-     - -0.24
-     - -0.24
-     - -0.26
+     - -0.28
+     - -0.29
+     - -0.31
    * - ``ldpc_*``
      - 262
-     - -1.43 (``ldpc_data[89]``)
-     - -1.38
-     - -1.38
+     - -1.68 (``ldpc_data[61]``)
+     - -1.64
+     - -1.63
    * - ``uci_*``
      - 134
      - -0.71 (``uci_last``)
@@ -205,18 +205,18 @@ The r11 views pass the check at all three corners (``make views-timing`` in ``ma
      - -0.70
    * - ``ahb_*``
      - 68
-     - -0.60 (``ahb_rdata[3]``)
-     - -0.56
-     - -0.56
+     - -0.68 (``ahb_resp``)
+     - -0.63
+     - -0.65
    * - ``scan_out``
      - 32
-     - -0.27 (``scan_out[6]``)
+     - -0.25 (``scan_out[6]``)
+     - -0.25
      - -0.26
-     - -0.27
 
 ``ldpc_req_ready`` is now inside the LDPC figure.
 
-A corner takes 174 to 187 s in ``sta`` at 2 threads, with 1.54 GB at most (r11 views). Each session also times two more boundaries, whose figures are for the chip and are not judged: the constraints' ``BUFx2_ASAP7_75t_R`` on every data input (measured from the pin) with 60 ps of slew on the clock pins, and then the constraints' derates. The worst growth of a figure over all ports was (r11, from the flat tables that the check keeps in ``build/views/check``):
+A corner takes 170 to 175 s in ``sta`` at 2 threads, with 1.55 GB at most (r12 views). Each session also times two more boundaries, whose figures are for the chip and are not judged: the constraints' ``BUFx2_ASAP7_75t_R`` on every data input (measured from the pin) with 60 ps of slew on the clock pins, and then the constraints' derates. The worst growth of a figure over all ports was (r12, from the flat tables that the check keeps in ``build/views/check``):
 
 .. list-table::
    :header-rows: 1
@@ -226,47 +226,85 @@ A corner takes 174 to 187 s in ``sta`` at 2 threads, with 1.54 GB at most (r11 v
      - hold: driver, OCV (ps)
      - clock-to-output: slew, OCV (ps)
    * - SS
-     - +67.2, +44.1
-     - +12.3, +33.2
-     - +16.2, +59.5
+     - +73.4, +44.8
+     - +12.1, +35.6
+     - +16.2, +58.4
    * - TT
-     - +33.5, +34.6
-     - +10.6, +24.5
-     - +13.3, +42.5
+     - +38.1, +34.3
+     - +10.4, +25.7
+     - +13.3, +41.7
    * - FF
-     - +16.9, +29.6
-     - +8.5, +19.9
-     - +10.6, +34.0
+     - +20.4, +29.5
+     - +8.4, +20.2
+     - +10.6, +33.9
 
-The largest setup growth is on ``in_llr[93]`` and ``in_llr[89]`` (+67.2 and +67.1 ps at SS), whose pins load the driver with 18.1 fF and 17.9 fF in the SS model. A chip timed with these models must add these figures as margin on the block's ports, or time the block flat.
+The largest setup growth is on ``in_llr[88]`` and ``in_llr[90]`` (+73.4 and +72.1 ps at SS), whose pins load the driver with 18.4 fF and 18.5 fF in the SS model. A chip timed with these models must add these figures as margin on the block's ports, or time the block flat.
 
 LEF abstract
 ------------
 
-The abstract has the die as its size, every signal pin as one shape, the supply pins on M9 and obstructions over the layers that carry metal. ``scripts/check_lef_pins.py`` holds it to the pin-order file and the final database: the pin set, each pin's edge, layer and order along its edge, its shape against the placed pin, the outline, the supply pins against the database's M9 straps, and the obstructions against every wire, via, cell and strap on M1 to M9. On r11 all 494 signal pins and both supply pins (12 M9 shapes each) agree, and the check passes. With its dump of the database it took 18 s in ``make views``. Its memory was not measured in r11.
+The abstract has the die as its size, every signal pin as one shape, the supply pins on M9 and obstructions over the layers that carry metal. ``scripts/check_lef_pins.py`` holds it to the pin-order file and the final database: the pin set, each pin's edge, layer and order along its edge, its shape against the placed pin, the outline, the supply pins against the database's M9 straps, and the obstructions against every wire, via, cell and strap on M1 to M9. On r12 all 494 signal pins and both supply pins (12 M9 shapes each) agree, and the check passes. With its dump of the database it took 16 s in ``make views``. Its memory was not measured in r12.
 
 The obstructions on M1 to M7 end at x 265.356 um, where the block's metal ends, so a strip 2.16 um wide along the east edge is open on those layers. A chip route there is legal but runs inside the block's outline.
 
 Supplies and IR drop
 --------------------
 
-``VDD`` and ``VSS`` are twelve M9 straps each, 1.6 um wide, from y 2.151 to 166.329 um. ``VSS`` straps start at x 6.36 um and ``VDD`` straps at x 9.56 um, each repeating every 21.6 um (r11, the database dump of ``make views``).
+``VDD`` and ``VSS`` are twelve M9 straps each, 1.6 um wide, from y 2.151 to 166.329 um. ``VSS`` straps start at x 6.36 um and ``VDD`` straps at x 9.56 um, each repeating every 21.6 um (r12, the database dump of ``make views``).
 
-Sign-off of r11 (its ir check) feeds each net over its 12 M9 pin shapes. With 167.4 mW at 0.7 V, the block's own static drop is 17.9 mV (2.56%) on ``VDD`` and 17.3 mV (2.47%) on ``VSS``, both worst at the UCI bank 3 macro (247.602, 29.664 um). The limit of 3% per rail is shared between the levels, so the chip's grid from the bumps to the block's M9 pins has 3.1 mV (0.44%) on ``VDD`` and 3.7 mV (0.53%) on ``VSS``. Fed at bumps only, the drop along the M9 straps counts against the chip's share.
+Sign-off of r12 (its ir check) feeds each net over its 12 M9 pin shapes. With 167.4 mW at 0.7 V, the block's own static drop is 17.9 mV (2.56%) on ``VDD`` and 17.3 mV (2.47%) on ``VSS``, both worst at the UCI bank 3 macro (247.602, 29.664 um). The limit of 3% per rail is shared between the levels, so the chip's grid from the bumps to the block's M9 pins has 3.1 mV (0.44%) on ``VDD`` and 3.7 mV (0.53%) on ``VSS``. Fed at bumps only, the drop along the M9 straps counts against the chip's share.
 
 Scan
 ----
 
-Each chain k runs from ``scan_in[k]`` to ``scan_out[k]``. In r11 chain 0 holds the 1,511 ``hclk`` flops, chains 1 to 14 hold 1,046 ``clk`` flops each and chain 15 holds 1,040. ``SDFH`` has only QN, so every flop inverts, and the chains hold buffers but no inverter. Chain 0 has an odd length, and ``scan_out[0]`` shows the inverse of the bit shifted in at ``scan_in[0]``. Chains 1 to 15 have even lengths, so their outputs are not inverted. The scan-shift simulation of r11's final netlist (``scripts/scan_shift.py`` in ``make signoff``, Icarus, 1,639 shift cycles) shifts every chain through with these polarities.
+Each chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Chain 0 holds the 1,511 ``hclk`` flops and chains 1 to 15 the ``clk`` flops. ``SDFH`` has only QN, so every flop inverts, and the chains hold buffers but no inverter. A chain of odd length therefore shows at ``scan_out[k]`` the inverse of the bit shifted in at ``scan_in[k]``, and a chain of even length does not invert. The chains of r12 are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+     - ``scan_out`` against ``scan_in``
+   * - 0
+     - ``hclk``
+     - 1,511
+     - inverted
+   * - 1 to 6, 13 and 14
+     - ``clk``
+     - 1,048
+     - not inverted
+   * - 7
+     - ``clk``
+     - 1,043
+     - inverted
+   * - 8
+     - ``clk``
+     - 1,039
+     - inverted
+   * - 9 and 10
+     - ``clk``
+     - 1,044
+     - not inverted
+   * - 11
+     - ``clk``
+     - 1,046
+     - not inverted
+   * - 12 and 15
+     - ``clk``
+     - 1,042
+     - not inverted
+
+The scan-shift simulation of r12's final netlist (``scripts/scan_shift.py`` in ``make signoff``, Icarus, 1,639 shift cycles) shifts every chain through with these polarities.
 
 For shift, ``scan_en`` is held high and both clocks run at 100 MHz or less. The clock gates take ``scan_en`` as their test enable, so every gated flop shifts. The shift constraints (``kaunas_rcb_shift.sdc``) give the scan ports 4 ns of the 10 ns period, with chain 0's ports on ``hclk`` and the others on ``clk``. Both sign-off modes hold ``scan_en`` by case analysis, so its own switching is not timed by any run. It should change with both clocks stopped.
 
-The stitching puts a buffer beside every scan input and output. Sign-off's electrical check of r11 finds no port that meets logic without a buffer, and the r11 models give a scan input at most 0.98 fF (FF) and a scan output at most 0.33 fF of pin capacitance.
+The stitching puts a buffer beside every scan input and output. Since r12 every chain starts and ends on a flop that no clock gate drives, which keeps the registers at the scan ports inside the clock window of section Clocks. Sign-off's electrical check of r12 finds no port that meets logic without a buffer, and the r12 models give a scan input at most 1.00 fF (FF) and a scan output at most 0.27 fF of pin capacitance.
 
 Power
 -----
 
-The bench's workload run (3,698.5 ns) gives the activity for sign-off's power at TT, 0.7 V. In r11 the block takes 167.4 mW (619.0 nJ over the run, sign-off's power check).
+The bench's workload run (3,698.5 ns) gives the activity for sign-off's power at TT, 0.7 V. In r12 the block takes 167.4 mW (619.0 nJ over the run, sign-off's power check).
 
 .. list-table::
    :header-rows: 1
@@ -298,19 +336,19 @@ No port arc of the timing models starts or ends at a macro, so the models rest o
 Latency
 -------
 
-Without contention every bank writes 9 ``clk`` edges after its beat is taken, and the first beat of a drain is valid 7 cycles (LDPC) or 3 cycles (UCI) after the request is taken. The per-bank figures come from the testbench's workload and UCI runs, which print one ``BANK_LATENCY`` line per macro instance. In r11 ``make views-latency`` (``scripts/latency_table.py``) ran them on the RTL and on the hand-off netlist, and all 20 banks measured 9 cycles on both. The table is handed off as ``kaunas_rcb_latency.csv``.
+Without contention every bank writes 9 ``clk`` edges after its beat is taken, and the first beat of a drain is valid 7 cycles (LDPC) or 3 cycles (UCI) after the request is taken. The per-bank figures come from the testbench's workload and UCI runs, which print one ``BANK_LATENCY`` line per macro instance. In r12 ``make views-latency`` (``scripts/latency_table.py``) ran them on the RTL and on the hand-off netlist, and all 20 banks measured 9 cycles on both. The table is handed off as ``kaunas_rcb_latency.csv``.
 
 Hand-off views
 --------------
 
-``make views`` writes the hand-off set into ``build/views`` from the final database: the GDS, the scan-inserted netlist, the constraints of both modes and the flow's own, the LEF abstract, a Liberty model per corner, the SPEF, the pin-order file and a ``VERSION`` file with the release and commit (1.0 and ``ab1e548`` in r11). The per-bank latency table comes from the testbench. ``make signoff`` ran the views checks on r11, and all of them pass:
+``make views`` writes the hand-off set into ``build/views`` from the final database: the GDS, the scan-inserted netlist, the constraints of both modes and the flow's own, the LEF abstract, a Liberty model per corner, the SPEF, the pin-order file and a ``VERSION`` file with the release and commit (1.1 and ``5eca4b6`` in r12). The per-bank latency table comes from the testbench. ``make signoff`` ran the views checks on r12, and all of them pass:
 
 .. list-table::
    :header-rows: 1
 
    * - command
      - checks
-     - r11
+     - r12
    * - ``python3 scripts/check_views.py``
      - every view present and readable
      - pass, 11 of 11
@@ -319,7 +357,7 @@ Hand-off views
      - pass, 494 signal pins and 2 supply pins
    * - ``make views-timing`` (``scripts/check_liberty.py``)
      - Liberty models against flat timing at SS, TT and FF
-     - pass, worst output arc 1.43 ps (tolerance 2.5 ps)
+     - pass, worst output arc 1.68 ps (tolerance 2.5 ps)
    * - ``make views-latency`` (``scripts/latency_table.py``)
      - write latency of every bank and drain latency, on the RTL and the hand-off netlist
      - pass, 9 cycles on all 20 banks, drains 7 and 3

@@ -1,7 +1,7 @@
-Release 1.0
+Release 1.1
 ===========
 
-Release 1.0 hands Kaunas-RCB, the flat ASAP7 combiner block ``kaunas_rcb``, to chip integration with the views that the integration notes describe. The views come from run r11 (Closure, in the run records), made by ``make signoff`` in a fresh clone with an empty build folder.
+Release 1.1 hands Kaunas-RCB, the flat ASAP7 combiner block ``kaunas_rcb``, to chip integration with the views that the integration notes describe. The views come from run r12 (Closure, in the run records), made by ``make signoff`` in a fresh clone.
 
 .. list-table::
    :header-rows: 1
@@ -9,27 +9,33 @@ Release 1.0 hands Kaunas-RCB, the flat ASAP7 combiner block ``kaunas_rcb``, to c
    * - item
      - value
    * - version
-     - 1.0 (``VERSION``, copied into the views with the commit they were built from)
+     - 1.1 (``VERSION``, copied into the views with the commit they were built from)
    * - build inputs
-     - commit ``ab1e548``; the commit that records the release changes only records and documents
+     - commit ``5eca4b6``; the commits that record the release change only records and documents
    * - layout run
-     - r11
+     - r12
    * - sign-off verdict
-     - ``SIGNOFF OPEN``, not signed off: 27 checks pass, clocks is open (``signoff/pending``)
+     - ``SIGNOFF PASS``, signed off: 28 checks pass
+   * - release run
+     - ``signoff run signoff/kaunas_rcb.toml --release`` on r12's build: ``SIGNOFF PASS``, 29 checks pass
 
-Signed off and open
--------------------
+Signed off
+----------
 
-The block is not signed off. In r11's sign-off run every check passes but clocks. Among those that pass are slack (setup +7.98 ps at SS, hold +4.3 ps at FF), electrical, rtl, equiv, gate-level simulation, clock crossings, DRC, LVS, routing, static IR drop (2.56%), power and the latency and throughput goals. The project's own checks on the final layout pass: the scan shift through every chain, the SLVT share, the pin order, the LEF abstract, the timing models against flat timing at every corner, the latency table, the clock report and the presence of every view.
+The block is signed off. In r12's sign-off run every check passes, among them slack (setup +9.4 ps at SS, hold +7.3 ps at FF), clocks (port registers within 47.1 ps of the mean at SS, clock-pin slew 52.9 ps at TT), electrical, rtl, equiv, gate-level simulation, clock crossings, DRC, LVS, routing, static IR drop (2.56%), power and the latency and throughput goals. The project's own checks on the final layout pass: the scan shift through every chain, the SLVT share, the pin order, the LEF abstract, the timing models against flat timing at every corner, the latency table, the clock report and the presence of every view.
 
-This is open:
+``signoff run signoff/kaunas_rcb.toml --release`` on the same build (21 minutes) applies the release bars, under which nothing may be open, and compares the figures with ``runs/signoff.csv``::
 
-* Port-register skew on ``clk``. ``u_store.g_bank[3].u_bank.sum_byte[1]`` is clocked 74.2 ps after the mean at SS and 51.8 ps after it at TT, against 50 ps. Bank 3's gated branch is late at its clock gate, and the fix needs a new placement or tree and route. It is the last flop of scan chain 15, which sign-off counts as a port register through ``scan_out[15]``. The registers of the functional ports lie within -29.5 to +28.1 ps of the mean at SS (``scripts/clock_report.py``), and in shift mode the scan ports have 4 ns of budget.
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS kaunas_rcb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-``signoff run signoff/kaunas_rcb.toml --release`` on r11's build ended ``SIGNOFF FAIL``. 28 checks pass (record among them, against ``runs/signoff.csv``) and clocks fails, since the release bars allow no open item::
+Two figures pass with little room, and a chip team should know them. The worst port register, the output register of ``uci_data[53]``, is clocked 47.1 ps after the mean at SS against a window of 50 ps. Clock-pin slew is 52.9 ps at TT against 60 ps.
 
-    fail port_skew/func/SS/clk: 0.074228 ns (at most 0.05), u_store.g_bank[3].u_bank.sum_byte[1]$_DFF_P_/CLK at 0.4864, mean 0.4122; 1 of 1369 port registers over
-    SIGNOFF FAIL kaunas_rcb (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+Changes from 1.0
+----------------
+
+* Every scan chain starts and ends on a flop that no clock gate drives, so the scan ports' registers can be brought into the clock window. Chain lengths changed (see the integration notes, Scan), and so did the placement, the tree and the routing.
+* Release 1.0's one open item, a register at the end of chain 15 clocked 74.2 ps after the mean at SS, is gone. The ports, their order and the interface are unchanged.
 
 Not checked by any run: the scan capture cycle, the switching of ``scan_en``, and hold at the neighbours, which the models cannot show because they carry the longest clock-to-output only. Power, IR drop and macro timing rest on the macros' typical-only view and are estimates.
 

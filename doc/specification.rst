@@ -159,7 +159,7 @@ Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the wrapper ``rcb_clock_gate`
 Size
 ----
 
-The figures here are for the RTL and synthesis script of commit ``0c1ca35``. Synthesis as ``make synth`` runs it (``flow/synth.tcl``, flat) gives 109,116 standard cells with 13,794 um2 of area, plus the 20 macros. Of these cells 16,552 are flops, 10,447 inverters and 10,214 buffers. Every RTL register is kept as a flop of its own, and every flop maps to ``DFFHQNx1``, which has no load enable and only an inverted output, so the load select of each held register and many output inverters are cells of their own. The release run r11 (commit ``1afe4fd``, which keeps every register's RTL encoding) gives 115,115 cells and 17,461 flops after synthesis and 117,183 cells in the final layout.
+The figures here are for the RTL and synthesis script of commit ``0c1ca35``. Synthesis as ``make synth`` runs it (``flow/synth.tcl``, flat) gives 109,116 standard cells with 13,794 um2 of area, plus the 20 macros. Of these cells 16,552 are flops, 10,447 inverters and 10,214 buffers. Every RTL register is kept as a flop of its own, and every flop maps to ``DFFHQNx1``, which has no load enable and only an inverted output, so the load select of each held register and many output inverters are cells of their own. The release run r12 (the synthesis of commit ``1afe4fd``, which keeps every register's RTL encoding and is unchanged since) gives 115,115 cells and 17,461 flops after synthesis and 117,106 cells in the final layout.
 
 The split by unit comes from ``scripts/unit_sizes.tcl``, which runs the same libraries, cells not to use and mapping steps with the hierarchy kept and prints the table below (``SYNTH_DIR=build/units yosys -c scripts/unit_sizes.tcl``, 162 s on one thread). Each unit's figures include its children, wrappers and buffers, but not the macros.
 

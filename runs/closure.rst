@@ -1,7 +1,7 @@
-Closure (runs r9 to r11)
+Closure (runs r9 to r12)
 ========================
 
-Run r8 ended with four failing sign-off checks: rtl, slack, clocks and electrical. We fixed each class at its cause and rebuilt from synthesis twice. Run r9 took the first set of fixes to a routed database, and a preview of sign-off's rtl check on its tree showed one cause left in synthesis. Run r10 takes that fix too, from synthesis to GDS, and the ECO stage on its routed database takes the residue. Run r11 fixes r10's misses at their causes and is the release run. Every run used 8 threads (``NUM_CORES = 8``).
+Run r8 ended with four failing sign-off checks: rtl, slack, clocks and electrical. We fixed each class at its cause and rebuilt from synthesis twice. Run r9 took the first set of fixes to a routed database, and a preview of sign-off's rtl check on its tree showed one cause left in synthesis. Run r10 takes that fix too, from synthesis to GDS, and the ECO stage on its routed database takes the residue. Run r11 fixes r10's misses at their causes and was the release run of 1.0, open on one port register. Run r12 fixes that at its cause in the scan stitching and is the first to end ``SIGNOFF PASS``. Every run used 8 threads (``NUM_CORES = 8``).
 
 Class 1: rtl
 ------------
@@ -325,3 +325,109 @@ The Vt-swap stage had extracted parasitics in the session that then wrote the ro
    :width: 100%
 
    Run r11, final layout.
+
+Run r12: scan chain ends
+------------------------
+
+r11's one open item was a scan port register. The last flop of chain 15, ``u_store.g_bank[3].u_bank.sum_byte[1]``, sat on bank 3's gated branch, and the tree reaches a branch behind a clock gate where it puts the gate. The ECO's lift can only move a register up to the first net below its gate, so no later step could bring it into the window. Of the 17,195 flops, 10,915 are behind a clock gate, and the serpentine takes no account of that at a chain's ends.
+
+From commit ``037a42b`` the stitching (``flow/place.tcl``) starts and ends every chain on a flop that no clock gate drives. Where the serpentine's end is gated, or is a first synchroniser stage at a chain's end, the nearest ungated flop of the same domain that is not already an end is moved there, out of its own chain if need be. The functional port registers are not moved. The stitching stops with an error if an end is still gated, and a copy without the end selection made it stop (``runs/own_checks.rst``). In r12 it replaced 22 ends, 2 on ``hclk`` and 20 on ``clk``. The gated flops are found once from the clock gates' outputs, because a first version that read each flop's clock net for its driver took 9 minutes on the placed database.
+
+Stages and sign-off of r12
+--------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone at 8 threads. Its build folder started with r11's synthesis and floorplan results and their content stamps, since no input of those stages has changed since ``ab1e548``, so placement was the first stage to run. The clone was made at ``037a42b`` and brought to ``a75eab9`` (``VERSION`` 1.1) while placement ran, to ``d9e563c`` before the Vt-swap stage ran again (below), and to ``5eca4b6`` (pending list) before the sign-off run. Stages rebuild by the content of their inputs, so the results are those of a clean checkout of ``5eca4b6``, whose commit the views name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - r11
+     - r12
+   * - scan
+     - chain 0 with 1,511 flops, chains 1 to 14 with 1,046 and chain 15 with 1,040
+     - chain 0 with 1,511 flops, chains on ``clk`` with 1,039 to 1,048, every end ungated
+   * - clock tree
+     - 4 delay cells for 30 early port registers, 911 hold buffers
+     - 7 delay cells for 43 early port registers, 1,972 hold buffers
+   * - global route
+     - no overflow, setup +5.1 ps, hold +10.0 ps
+     - no overflow, setup +5.1 ps, hold +10.0 ps, 29 slew buffers and 156 hold buffers
+   * - detailed route
+     - 0 violations, 57 minutes, 41.3 GB
+     - 0 violations, 51 minutes, 41.3 GB
+   * - ECO
+     - before: setup +1.7 ps, hold -0.1 ps; 3 late port registers lifted, 191 new cells
+     - before: setup -5.9 ps, hold +4.6 ps; output buffer on ``ldpc_req_ready`` (101.3 um), 61 late port registers lifted behind 10 new clock buffers, 26 slew buffers, 4 cells resized for setup (+12.2 ps), 189 hold buffers (+10.0 ps), 226 new cells and 462 nets to reroute
+   * - ECO route
+     - 0 violations after about 60 minutes
+     - 0 violations after 47 minutes, 40.6 GB
+   * - Vt swaps
+     - setup +8.0 ps after the route, no swap
+     - setup -14.3 ps after the route, 39 swaps on 38 cells, then +4.8 ps (hold +8.3 ps)
+   * - final
+     - 117,183 cells, 48.39%
+     - 117,106 cells, 48.40% (``scripts/clock_report.py``)
+
+The whole-block reroute took 26.5 ps of setup this time (+12.2 to -14.3 ps in the flow's two-corner reading), against 4 ps in r11. The Vt stage took it back with faster flavours alone, which is what it was written for. Its first run printed ``Vt swap after: setup -855.0 ps``, read from the timer's running worst slack, while the report written beside it showed +4.8 ps. A fresh session on the written database read +4.76 ps and hold +8.31 ps, so the swaps were sound and the summary was stale. From commit ``d9e563c`` the summary takes the worst path of the reports' own search. We stopped the first ``make signoff`` while it wrote the views, and started it again. The stage ran again and wrote a bit-identical database (sha1 ``c234207404``), and the later stages were rebuilt from it.
+
+A clocks-only preview (``signoff run --only clocks``, 10 minutes) on the first final database showed the port window met at every corner, and failed only because the pending rows for it no longer matched a failure. The rows were removed before the full run. The sign-off run (17 minutes) ended::
+
+    PASS  slack        36 of 36 items passed, 536 s
+    PASS  clocks       16 of 16 items passed, 1010 s
+    SIGNOFF PASS kaunas_rcb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off item
+     - r11
+     - r12
+   * - setup, func, SS
+     - +7.98 ps
+     - +9.4 ps (``u_place.u_pos.s1_all`` to ``s2_lane_class[19]``)
+   * - hold, FF, func and shift
+     - +4.3 ps
+     - +7.3 ps (``in_llr[124]`` to its lane register)
+   * - port-register skew, clk, SS, TT, FF
+     - 74.2, 51.8 and 39.9 ps (limit 50)
+     - 47.1, 31.1 and 21.9 ps (``uci_data[53]``)
+   * - port-register skew, hclk, SS
+     - 20.6 ps (limit 125)
+     - 21.0 ps
+   * - clock-pin slew, TT
+     - 44.9 ps
+     - 52.9 ps (limit 60)
+   * - rtl, equiv, gatesim, crossings
+     - pass
+     - pass
+   * - DRC, LVS, routing
+     - clean
+     - clean
+   * - static IR drop, VDD and VSS
+     - 2.56% and 2.47%
+     - 2.56% and 2.47%
+   * - power (workload, TT)
+     - 167.4 mW
+     - 167.4 mW
+
+Two figures pass with little room. The worst port register is 2.9 ps inside the 50 ps window at SS, and it is a functional one (the UCI output register of ``uci_data[53]``, 47.1 ps after the mean of 416.4 ps), which the ECO's lift left because the flow's two-corner timer read it inside its 30 ps window. Clock-pin slew rose from 44.9 to 52.9 ps with the 61 lifted registers, against 60 ps.
+
+``make signoff`` ended ``11 passed, 0 failed`` in 42 minutes from the final database on (the flow, the views, the sign-off run and the own checks). The own checks on the final layout:
+
+* Scan shift through all 16 chains in 1,639 cycles. Chains 0, 7 and 8 have odd lengths and invert, the rest do not.
+* SLVT share 1.36% of 117,106 cells (0.97% in r11), pin order and scan targets, LEF pins, the clock report (48.40% of the core) and the four-state check.
+* The timing models at SS, TT and FF, every arc within its tolerance. The worst output arc is 1.68 ps off (``ldpc_data[61]``, tolerance 2.5 ps).
+* The latency table, with 9 cycles on all 20 banks and drains of 7 and 3 cycles, on the RTL and the hand-off netlist.
+
+``signoff run signoff/kaunas_rcb.toml --release`` on the same build (21 minutes) ended::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS kaunas_rcb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+This closes the port-register skew of r11, the last open item of the closure.
+
+.. figure:: img/final_r12.png
+   :width: 100%
+
+   Run r12, final layout.

@@ -126,3 +126,13 @@ Every run that decided something, newest last. Placement runs take their timing 
      - 0 router violations, DRC clean on the sampled windows
      - 16,381 cell area in sign-off, 115,115 cells after synthesis
      - :doc:`closure`
+   * - full r12 (release 1.1)
+     - ``5eca4b6`` in a fresh clone by ``make signoff``, from r11's synthesis and floorplan (chain ends on ungated flops, Vt-swap summary)
+     - GDS, ECO, hand-off views and full sign-off, ``SIGNOFF PASS``
+     - +9.4 (sign-off, extracted, propagated clocks)
+     - 0
+     - +7.3
+     - 0
+     - 0 router violations, DRC clean on the sampled windows
+     - 16,378 cell area in sign-off, 115,115 cells after synthesis
+     - :doc:`closure`

@@ -3,16 +3,16 @@ kaunas_rcb,bench_lane_rate_permille,1000
 kaunas_rcb,bench_max_drain_latency,7
 kaunas_rcb,bench_max_write_latency,9
 kaunas_rcb,bench_write_latency_spread,0
-kaunas_rcb,cell_area_um2,16381.3
+kaunas_rcb,cell_area_um2,16377.6
 kaunas_rcb,core_area_um2,43206.3
 kaunas_rcb,die_area_um2,45071.1
 kaunas_rcb,excepted_endpoints,2488
 kaunas_rcb,exceptions,10
-kaunas_rcb,hold_slack_ns,0.004305
+kaunas_rcb,hold_slack_ns,0.007296
 kaunas_rcb,max_delays_ns,13.5
 kaunas_rcb,period_ns,1
-kaunas_rcb,power_mw,167.371
-kaunas_rcb,setup_slack_ns,0.007979
+kaunas_rcb,power_mw,167.37
+kaunas_rcb,setup_slack_ns,0.0094
 kaunas_rcb,synth_cells,115115
 kaunas_rcb,timed_endpoints,73546
-kaunas_rcb,wire_length_um,801046
+kaunas_rcb,wire_length_um,801802

@@ -2,33 +2,33 @@
 
 Kaunas-RCB is the PUSCH repetition type-B soft combiner with UCI-on-PUSCH extraction for a 5G base-station baseband. It takes sixteen descrambled 8-bit LLRs a cycle from the demapper, works out the actual repetition, redundancy version and resource element of each, separates HARQ-ACK and CSI from UL-SCH, and accumulates every soft bit with saturation into its circular-buffer position in sixteen two-port UL-SCH banks and four UCI banks. The LDPC decoder drains 128 bits a cycle and the UCI decoder 64. It is one flat ASAP7 block, `kaunas_rcb`, at 1.0 GHz.
 
-![routed layout, run r11](runs/img/final_r11_small.png)
+![routed layout, run r12](runs/img/final_r12_small.png)
 
-Release 1.0 is handed over from run r11 and is **not signed off**. The sign-off run of r11 ended `SIGNOFF OPEN`: 27 checks pass, and clocks is open on one register of bank 3 at the end of scan chain 15, whose clock arrives 74.2 ps after the clock mean at SS (limit 50 ps) and 51.8 ps after it at TT. `signoff run signoff/kaunas_rcb.toml --release` on the same build ended `SIGNOFF FAIL` on clocks alone (28 checks pass, the recorded figures among them), because a release allows no open row. The release note is [doc/release.rst](doc/release.rst).
+Release 1.1 is handed over from run r12 and is **signed off**: its sign-off run ended `SIGNOFF PASS` with 28 checks passing, and every own check on the final layout passes. `signoff run signoff/kaunas_rcb.toml --release` on the same build also ended `SIGNOFF PASS`, with 29 checks passing (the record against `runs/signoff.csv` among them). The release note is [doc/release.rst](doc/release.rst). Release 1.0 (run r11) was not signed off, on one scan port register outside the clock window.
 
 ## Targets and results
 
-The figures are from run r11, made by `make signoff` with `SIGNOFF_ARGS=--record` in a fresh clone with an empty build folder, at 8 threads. The clone was made at commit `1afe4fd`. Before the stages that they feed had run, it was brought to `3d96a13` (Vt-swap stage) and, after the first sign-off, to `ab1e548` (separate extraction session, pending list), and `make signoff` ran again from the stage that changed. Stages are rebuilt by the content of their inputs, so the results are those of a clean checkout of `ab1e548`, and no build input has changed from there to the commit that records them. `runs/signoff.csv` holds the recorded figures. Runs are in [runs/runs.rst](runs/runs.rst) and the record of the closure in [runs/closure.rst](runs/closure.rst).
+The figures are from run r12, made by `make signoff` with `SIGNOFF_ARGS=--record` in a fresh clone at 8 threads. Its build folder started with r11's synthesis and floorplan results, whose inputs are unchanged since `ab1e548`, so placement was the first stage to run. The clone was made at `037a42b` and brought to `a75eab9`, `d9e563c` and `5eca4b6` before the stages that those commits feed had run or were rebuilt. Stages are rebuilt by the content of their inputs, so the results are those of a clean checkout of `5eca4b6`, and no build input has changed from there to the commit that records them. `runs/signoff.csv` holds the recorded figures. Runs are in [runs/runs.rst](runs/runs.rst) and the record of the closure in [runs/closure.rst](runs/closure.rst).
 
-| target | specification | measured in r11 | source |
+| target | specification | measured in r12 | source |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, OCV 5% | 1.0 GHz | setup WNS +7.98 ps in func, every endpoint met | sign-off slack |
-| hold | met at every corner | +4.3 ps at FF in func and shift (`in_llr[9]` to its lane register) | sign-off slack |
+| core clock, SS 0.63 V 100 C, OCV 5% | 1.0 GHz | setup WNS +9.4 ps in func, every endpoint met | sign-off slack |
+| hold | met at every corner | +7.3 ps at FF in func and shift (`in_llr[124]` to its lane register) | sign-off slack |
 | lane rate, UL-SCH alone | 980 per mille or more | 1000 | bench `workload` |
 | input to bank write, every bank | at most 9 cycles, one latency | 9 on all 16 UL-SCH and 4 UCI banks | bench, `scripts/latency_table.py` |
 | drain request to output | at most 8 cycles | 7 (LDPC), 3 (UCI) | bench, `scripts/latency_table.py` |
 | outline | fixed at RTL freeze from 46%, about 1.6:1 | 263.196 x 164.160 um core, die 45,071 um2 | sign-off goals |
-| standard cells | about 50,000 (corrected in the specification, Size) | 115,115 after synthesis, 117,183 final | sign-off size |
-| SLVT share | at most 28% of cells | 0.97% of 117,183 | `scripts/check_vt.py` |
+| standard cells | about 50,000 (corrected in the specification, Size) | 115,115 after synthesis, 117,106 final | sign-off size |
+| SLVT share | at most 28% of cells | 1.36% of 117,106 | `scripts/check_vt.py` |
 | static IR drop | at most 3% per rail | 2.56% (VDD), 2.47% (VSS) | sign-off ir |
 | power, workload at TT | estimate | 167.4 mW (138.0 mW in the macros) | sign-off power |
-| clock-pin slew at TT | at most 60 ps | 44.9 ps | sign-off clocks |
-| port registers from the clock mean | 50 ps on `clk` | **74.2 ps at SS and 51.8 ps at TT on 1 of 1,369** (`u_store.g_bank[3].u_bank.sum_byte[1]`), 39.9 ps at FF; `hclk` 20.6 ps (limit 125) | sign-off clocks |
+| clock-pin slew at TT | at most 60 ps | 52.9 ps | sign-off clocks |
+| port registers from the clock mean | 50 ps on `clk` | 47.1 ps at SS, 31.1 ps at TT, 21.9 ps at FF (`uci_data[53]`); `hclk` 21.0 ps (limit 125) | sign-off clocks |
 | slew, capacitance, port buffers | Liberty and SDC limits | met, every port buffered | sign-off electrical |
 | DRC, LVS, routing | clean | 0 markers, 0 router violations | sign-off drc, lvs, routing |
 | RTL against the final netlist | equal | 6 of 6 items proved | sign-off rtl |
 | pins in the neighbours' order | pin-order file | every pin on its edge in file order, LEF equal to the database | `scripts/check_floorplan.py`, `scripts/check_lef_pins.py` |
-| scan | 16 chains, each in one domain | 1,511 flops on hclk, 1,040 to 1,046 on clk, all shift through | `scripts/scan_shift.py` |
+| scan | 16 chains, each in one domain | 1,511 flops on hclk, 1,039 to 1,048 on clk, every chain end on an ungated flop, all shift through | `scripts/scan_shift.py` |
 
 ## RTL freeze
 
@@ -41,16 +41,17 @@ Closed:
 - Reference model, sixteen generated test cases, full RTL at full size (16 lanes, 20 macros).
 - Self-checking testbench of twelve runs. Coverage 100% of lines and 99.8% of branches, mutants 30 of 30 (all) and 19 of 20 (control). Mutant 93 is proved to change no output (`tb/formal/uci_gate_open.sby`), and 13 is caught by `reset_ahb`.
 - Four-state Icarus check: no control output unknown after reset.
-- Synthesis keeps every RTL register as its own flop under its RTL name and encoding. Sign-off's rtl check proves all 6 items on r11's final netlist.
-- The flow from RTL to GDS with the fixed outline, buffered scan ports, scan chains stitched by clock gate, port-register skew steps after the tree and in the ECO, repair margins, and scripted stages on the routed database: the ECO with its whole-block route (`flow/eco.tcl`, `flow/eco_route.tcl`), an extraction session (`flow/eco_extract.tcl`) and Vt swaps without new wires (`flow/eco_vt.tcl`).
-- Sign-off run of r11: 27 checks pass, among them slack, electrical, rtl, equiv, gatesim, crossings, DRC, LVS, routing, IR drop, power and the goals.
-- Hand-off views (`make views`) with their own checks, all passing on r11: LEF against the database and the pin order, timing models within tolerance of flat timing at SS, TT and FF (worst output arc 1.43 ps against 2.5 ps), latency table, views present and readable. Integration notes and release note in `doc/`.
+- Synthesis keeps every RTL register as its own flop under its RTL name and encoding. Sign-off's rtl check proves all 6 items on r12's final netlist.
+- The flow from RTL to GDS with the fixed outline, buffered scan ports, scan chains stitched by clock gate with every chain's ends on ungated flops, port-register skew steps after the tree and in the ECO, repair margins, and scripted stages on the routed database: the ECO with its whole-block route (`flow/eco.tcl`, `flow/eco_route.tcl`), an extraction session (`flow/eco_extract.tcl`) and Vt swaps without new wires (`flow/eco_vt.tcl`).
+- Sign-off of r12: `SIGNOFF PASS`, 28 checks passing (setup, hold, clocks, electrical, rtl, equiv, gatesim, crossings, DRC, LVS, routing, IR drop, power and the goals among them).
+- Hand-off views (`make views`) with their own checks, all passing on r12: LEF against the database and the pin order, timing models within tolerance of flat timing at SS, TT and FF (worst output arc 1.68 ps against 2.5 ps), latency table, views present and readable. Integration notes and release note in `doc/`.
 - CI (`make ci`): model, cases, four-state check, the address-lane proof and its broken copy, the UCI gate proof, the latency table's self-test, sign-off lock, design, bench, coverage and mutants, flow to placement, floorplan and scan targets, SLVT share, scan shift with its broken-chain self-test, early sign-off. Commit `8fa09f5` ran it in a fresh clone with an empty build folder and an empty HOME: 15 passed, 0 failed, 13 minutes.
 
-Open (each in `signoff/pending`):
-- Port-register skew on `clk`: `u_store.g_bank[3].u_bank.sum_byte[1]` is clocked 74.2 ps after the mean at SS and 51.8 ps at TT (limit 50 ps). It is the last flop of scan chain 15, so sign-off counts it as a port register through `scan_out[15]`, and it sits on bank 3's gated branch. That branch reaches its clock gate at 452 ps (SS, late arrival) behind three delay buffers that the tree builder put ahead of the gate. The ECO gave the register a clock buffer of its own one level up, which is as high as it can go below the gate. The fix is a stitching that ends chain 15 on a flop of an early branch, or a clock gate of its own for the register, and it needs a new placement or tree and route.
-- The incremental ECO route (changed nets only) reported 1.5 million violations on r10 and was stopped. Its cause is not known, and the ECO routes the whole block again (about 60 minutes, 41 GB at 8 threads).
-- Cell count is about twice the estimate of 50,000 (I5, corrected in the specification). Input rate while an LDPC drain streams is 520 per mille (I4, bench `harq` in r11's sign-off run). STATUS busy bits read 0 or 1 at random while a commit waits for a drain of its own context; the interface note states this and asks software to see PENDING low first. The hclk chain has 1,511 flops and the clk chains about 1,045, against about 900 in the specification.
+Open:
+- Nothing of the sign-off is open, and `signoff/pending` holds only the project's own rows.
+- Two sign-off figures pass with little room: the worst port register (`uci_data[53]`) is 2.9 ps inside the 50 ps window at SS, and clock-pin slew is 52.9 ps against 60 ps at TT.
+- The incremental ECO route (changed nets only) reported 1.5 million violations on r10 and was stopped. Its cause is not known, and the ECO routes the whole block again (47 minutes, 40.6 GB at 8 threads in r12). That reroute moved setup by -26.5 ps in r12, which the Vt-swap stage took back.
+- Cell count is about twice the estimate of 50,000 (I5, corrected in the specification). Input rate while an LDPC drain streams is 520 per mille (I4, bench `harq` in r12's sign-off run). STATUS busy bits read 0 or 1 at random while a commit waits for a drain of its own context; the interface note states this and asks software to see PENDING low first. The hclk chain has 1,511 flops and the clk chains 1,039 to 1,048, against about 900 in the specification.
 - Repeated code found by the duplicates tool: `scripts/unit_sizes.tcl` repeats the libraries and cell lists of `flow/synth.tcl`, `flow/port_lift.tcl` repeats the clock-mean loop of `flow/port_skew.tcl`, and `flow/eco_vt.tcl` opens like `flow/eco.tcl` (loading the database and the constraints). `flow/check_pins.py` repeats part of `scripts/check_floorplan.py`.
 - The scan-shift simulation has no delays and no capture cycle.
 
@@ -63,7 +64,7 @@ The test command is `make ci`. `.ci/run` calls it.
 | command | what it does |
 |---|---|
 | `make ci` | model checks, case check, four-state check, sign-off function checks with coverage, flow to placement, floorplan targets, SLVT share, scan shift, early sign-off |
-| `make` | everything up to GDS and the hand-off views in `build/views` (about 3 hours at 8 threads, 41 GB at each detailed route) |
+| `make` | everything up to GDS and the hand-off views in `build/views` (about 3 hours at 8 threads, 41 GB at each detailed route; r12 took 2 hours 15 minutes from placement to the final database) |
 | `make signoff` | the same, then the whole `signoff run` and the own checks on the final layout (`scripts/signoff.sh`) |
 | `make xcheck` | four-state Icarus reset check |
 | `make place`, `cts`, `grt`, `route`, `eco`, `final` | the flow up to that stage into `build/flow` (`eco` includes the ECO route, the extraction and the Vt swaps) |
