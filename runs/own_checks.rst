@@ -88,3 +88,5 @@ Commit ``2a2650d`` (the records of runs r9 and r10) ran CI in a fresh clone with
 Commit ``47b0d7d`` (synthesis without state-machine recoding, the new ECO steps and the Vt-swap stage) ran CI in a fresh clone with an empty build folder and an empty HOME in 15 minutes and ended ``15 passed, 0 failed``.
 
 Commit ``8fa09f5`` (the record of run r11 and release 1.0) ran CI in a fresh clone with an empty build folder and an empty HOME in 13 minutes and ended ``15 passed, 0 failed``.
+
+Commit ``afe657a`` (the record of run r12 and release 1.1) ran CI in a fresh clone with an empty build folder and an empty HOME in 14 minutes and ended ``15 passed, 0 failed``.

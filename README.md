@@ -45,7 +45,7 @@ Closed:
 - The flow from RTL to GDS with the fixed outline, buffered scan ports, scan chains stitched by clock gate with every chain's ends on ungated flops, port-register skew steps after the tree and in the ECO, repair margins, and scripted stages on the routed database: the ECO with its whole-block route (`flow/eco.tcl`, `flow/eco_route.tcl`), an extraction session (`flow/eco_extract.tcl`) and Vt swaps without new wires (`flow/eco_vt.tcl`).
 - Sign-off of r12: `SIGNOFF PASS`, 28 checks passing (setup, hold, clocks, electrical, rtl, equiv, gatesim, crossings, DRC, LVS, routing, IR drop, power and the goals among them).
 - Hand-off views (`make views`) with their own checks, all passing on r12: LEF against the database and the pin order, timing models within tolerance of flat timing at SS, TT and FF (worst output arc 1.68 ps against 2.5 ps), latency table, views present and readable. Integration notes and release note in `doc/`.
-- CI (`make ci`): model, cases, four-state check, the address-lane proof and its broken copy, the UCI gate proof, the latency table's self-test, sign-off lock, design, bench, coverage and mutants, flow to placement, floorplan and scan targets, SLVT share, scan shift with its broken-chain self-test, early sign-off. Commit `8fa09f5` ran it in a fresh clone with an empty build folder and an empty HOME: 15 passed, 0 failed, 13 minutes.
+- CI (`make ci`): model, cases, four-state check, the address-lane proof and its broken copy, the UCI gate proof, the latency table's self-test, sign-off lock, design, bench, coverage and mutants, flow to placement, floorplan and scan targets, SLVT share, scan shift with its broken-chain self-test, early sign-off. Commit `afe657a` (the record of r12) ran it in a fresh clone with an empty build folder and an empty HOME: 15 passed, 0 failed, 14 minutes. The commit after it changes only this line and the CI list in the run records.
 
 Open:
 - Nothing of the sign-off is open, and `signoff/pending` holds only the project's own rows.
