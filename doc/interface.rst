@@ -345,15 +345,17 @@ STATUS fields:
    * - ACTIVE
      - A transmission is active and has beats left to take.
    * - CTX0_BUSY, CTX1_BUSY
-     - The core holds the context for a commit, from the claim through the sweep until every beat of the transmission has been written. A drain of the context reads nothing while the core holds it.
+     - The core has taken a commit of the context, and its sweep or transmission has not ended.
    * - TAG_ERROR
      - A beat's tags disagreed with the block's counters since the last commit was taken.
 
 PENDING and REJECTED are registers of the AHB side. The other fields come from the core through two-flop synchronisers on ``hclk``, so a read shows the core as it was two to three ``hclk`` cycles earlier.
 
-The core raises the busy bit of a context one ``clk`` cycle after it claims a commit of that context. The claim lasts four cycles, a new-data commit then sweeps for 64 cycles, and the transmission holds the context until its last beat has been accepted and the combine pipeline has been empty for two cycles. The bit falls one cycle later. A claim is dropped when a drain of the context is running or requested, when the request from the AHB side falls, or when ``hresetn`` reaches the core, and the bit then falls in the next cycle. If the commit is still requested, the core claims again one cycle after the drop.
+The core claims a context for four ``clk`` cycles before it takes a commit of that context, and a drain of the context reads nothing from the claim on. A claim is dropped when a drain of the context is running or requested, when the request from the AHB side falls, or when ``hresetn`` reaches the core. If the commit is still requested, the core claims again one cycle after the drop. While a commit waits for a drain of its own context, the core therefore claims and drops that context on alternate ``clk`` cycles (the first claim can last two cycles).
 
-While a commit waits for a drain of its own context, the core therefore claims and drops that context on alternate ``clk`` cycles (the first claim can last two cycles), and the context's busy bit reads 0 or 1 at random. PENDING reads 1, and ACTIVE and the other context's busy bit read 0, for the whole wait. Once the drain has ended, the next claim succeeds, and from then on the busy bit reads 1 at every read at which PENDING reads 0, until the last beat of the transmission has been written. Software that waits for a transmission to finish must see PENDING low before it relies on the busy bit.
+The busy bit of a context rises one ``clk`` cycle after the core acknowledges a commit of that context, which is when the claim has succeeded. A new-data commit then sweeps for 64 cycles, and the transmission holds the context until its last beat has been accepted and the combine pipeline has been empty for two cycles. The bit falls one cycle later. A dropped claim never shows in STATUS. While a commit waits for a drain of its own context and no transmission is active, PENDING reads 1 and ACTIVE and both busy bits read 0 at every read. Once the commit has been taken, the busy bit of its context reads 1 at every read at which PENDING reads 0, until the last beat of the transmission has been written.
+
+In release 1.1 the busy bit rose one cycle after the claim began and fell one cycle after a dropped claim, so during such a wait it read 0 or 1 at random.
 
 A drain request taken while the core holds its context starts when the hold ends, so during such a wait a drain of that context can start one cycle late. No claim is made once the core sees ``hresetn`` low. When ``hresetn`` abandons a waiting commit, a drain of that context taken at the fifth ``clk`` edge after the second ``hclk`` edge that samples ``hresetn`` low, or later, therefore starts as on an idle core.
 

@@ -454,12 +454,9 @@ class Block:
         return value
 
     def status_mask(self):
-        # The core claims the context of a commit that waits for a drain of that context,
-        # and drops the claim, on alternate clk cycles, so that busy bit has no fixed value.
-        mask = PENDING | REJECTED | CORE_RESET | ACTIVE | CTX0_BUSY | CTX1_BUSY | TAG_ERROR
-        if self.waiting is not None:
-            mask &= ~(CTX1_BUSY if self.waiting & 1 else CTX0_BUSY)
-        return mask
+        # A commit that waits for a drain of its context shows no busy bit, whatever the
+        # claims that the core makes and drops meanwhile, so every bit has a fixed value.
+        return PENDING | REJECTED | CORE_RESET | ACTIVE | CTX0_BUSY | CTX1_BUSY | TAG_ERROR
 
     def config(self):
         return Config(self.registers)

@@ -229,18 +229,19 @@ def drain_lengths_and_padding():
 
 
 @check
-def busy_free_while_commit_waits():
+def busy_low_while_commit_waits():
     block = model.Block()
+    busy = model.CTX0_BUSY | model.CTX1_BUSY
     for address, value in Setup(ldpc_code(2, 40), qm=2, msc=24, s=0, l=4, k=2).registers().items():
         block.write(address, value)
     assert block.hold_commit(3)
     assert block.status() == model.PENDING
-    assert block.status_mask() & model.CTX1_BUSY == 0 and block.status_mask() & model.CTX0_BUSY
+    assert block.status_mask() & busy == busy
     block.write(model.NCB, 300)
     assert block.config().ncb != 300
     assert block.release_commit()
     assert block.status() == model.ACTIVE | model.CTX1_BUSY
-    assert block.status_mask() & model.CTX1_BUSY
+    assert block.status_mask() & busy == busy
 
 
 def main():
