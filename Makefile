@@ -35,7 +35,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(abspath $(BUILD)) \
   DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: all synth floorplan place cts grt route eco final place-report picture picture-final check-pins clock-report clean ci xcheck signoff
+.PHONY: eco-sources eco-edits eco-patch eco-final all synth floorplan place cts grt route eco final place-report picture picture-final check-pins clock-report clean ci xcheck signoff
 
 all: views
 
@@ -184,6 +184,118 @@ signoff:
 
 # HAND-OFF VIEWS
 include flow/views.mk
+
+# FUNCTIONAL ECO OF RELEASE 1.2
+# The frozen RTL and testbench stay as they are. The patches in eco/ apply to
+# a copy, which the ECO synthesises and the ECO's sign-off simulates.
+ECO_BUILD   ?= build/eco
+ECO_SRC      = $(ECO_BUILD)/src
+ECO_PATCHES  = $(sort $(wildcard eco/*.patch))
+ECO_COPIED   = $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/models/*.sv tests/cases/*.txt))
+
+$(ECO_SRC)/applied: $(call stamp,$(ECO_COPIED) $(ECO_PATCHES))
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp --parents $(ECO_COPIED) $(ECO_SRC)
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
+	done
+	touch $@
+
+eco-sources: $(ECO_SRC)/applied
+
+ECO_RTL     = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_RESULTS = $(BUILD)/results/asap7/kaunas_rcb/eco
+ECO_ORFS    = $(ORFS) FLOW_VARIANT=eco
+LIB_DIR     = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# PATCHED NETLIST
+# The patched copy is synthesised as the frozen RTL is, so its netlist is the
+# one that sign-off holds the ECO to.
+$(ECO_BUILD)/synth/yosys.done: $(call stamp,$(ECO_RTL) flow/synth.tcl) | $(ECO_SRC)/applied
+	mkdir -p $(ECO_BUILD)/synth/run
+	SYNTH_DIR=$(ECO_BUILD)/synth/run RTL_FILES="$(ECO_RTL)" \
+	  $(YOSYS) -q -l $(ECO_BUILD)/synth/run/yosys.log -c flow/synth.tcl
+	cmp -s $(ECO_BUILD)/synth/run/kaunas_rcb.v $(ECO_BUILD)/synth/kaunas_rcb.v || \
+	  cp $(ECO_BUILD)/synth/run/kaunas_rcb.v $(ECO_BUILD)/synth/kaunas_rcb.v
+	cp $(ECO_BUILD)/synth/run/stat.txt $(ECO_BUILD)/synth/stat.txt
+	touch $@
+
+$(ECO_BUILD)/synth/kaunas_rcb.v: $(ECO_BUILD)/synth/yosys.done
+	@true
+
+# CONES TO COPY
+# The change is found on generic netlists of both RTL versions, and the
+# cones are copied from the patched netlist.
+$(ECO_BUILD)/generic_frozen/generic.v: $(call stamp,$(RTL_FILES) flow/synth.tcl flow/eco_generic.tcl)
+	mkdir -p $(@D)
+	SYNTH_DIR=$(@D) RTL_FILES="$(RTL_FILES)" $(YOSYS) -q -l $(@D)/yosys.log -c flow/eco_generic.tcl
+
+$(ECO_BUILD)/generic_patched/generic.v: $(call stamp,$(ECO_RTL) flow/synth.tcl flow/eco_generic.tcl) | $(ECO_SRC)/applied
+	mkdir -p $(@D)
+	SYNTH_DIR=$(@D) RTL_FILES="$(ECO_RTL)" $(YOSYS) -q -l $(@D)/yosys.log -c flow/eco_generic.tcl
+
+$(ECO_BUILD)/edits.tcl: $(ECO_BUILD)/generic_frozen/generic.v $(ECO_BUILD)/generic_patched/generic.v \
+  $(ECO_BUILD)/synth/kaunas_rcb.v $(call stamp,flow/eco_cones.py)
+	python3 flow/eco_cones.py --frozen-generic $(ECO_BUILD)/generic_frozen/generic.v \
+	  --patched-generic $(ECO_BUILD)/generic_patched/generic.v --patched $(ECO_BUILD)/synth/kaunas_rcb.v \
+	  --lib-dir $(LIB_DIR) --out $@ > $(ECO_BUILD)/edits.log
+	cat $(ECO_BUILD)/edits.log
+
+eco-edits: $(ECO_BUILD)/edits.tcl
+
+# PATCH ON THE RELEASE DATABASE
+$(ECO_RESULTS)/0_start.odb: $(RESULTS)/6_final.odb
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/0_start.sdc
+	cp $(RESULTS)/6_final.odb $@
+
+$(ECO_RESULTS)/1_patch.odb: $(ECO_RESULTS)/0_start.odb $(ECO_BUILD)/edits.tcl $(call stamp,flow/eco_patch.tcl)
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=eco_1_patch \
+	  ECO_EDITS=$(abspath $(ECO_BUILD)/edits.tcl)
+
+# INCREMENTAL ROUTE
+# Only the nets whose pins changed are routed (flow/eco_patch_route.tcl).
+# The route runs again, at most three times, while violations name nets that
+# kept their wires: each attempt routes those nets too.
+define eco_route
+	rm -f $(ECO_RESULTS)/$(2)_nets.txt
+	for attempt in 1 2 3; do \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch_route.tcl RUN_LOG_NAME_STEM=eco_$(2)_$$attempt \
+	    ECO_FROM=$(1) ECO_TO=$(2) && exit 0; \
+	done; exit 1
+endef
+
+$(ECO_RESULTS)/2_routed.odb: $(ECO_RESULTS)/1_patch.odb $(call stamp,flow/eco_patch_route.tcl)
+	$(call eco_route,1_patch,2_routed)
+
+$(ECO_RESULTS)/2_routed.spef: $(ECO_RESULTS)/2_routed.odb $(call stamp,flow/eco_patch_extract.tcl)
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch_extract.tcl RUN_LOG_NAME_STEM=eco_2_extract \
+	  ECO_STAGE=2_routed
+
+# REPAIR
+# Setup, hold, slew and capacitance on the extracted layout. A repair is
+# routed like the patch; without one the routed database goes on as it is.
+$(ECO_RESULTS)/4_routed.odb: $(ECO_RESULTS)/2_routed.odb $(ECO_RESULTS)/2_routed.spef \
+  $(call stamp,flow/eco_patch_repair.tcl flow/eco_patch_route.tcl)
+	rm -f $@ $(ECO_RESULTS)/3_repaired.odb
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch_repair.tcl RUN_LOG_NAME_STEM=eco_3_repair
+	if [ ! -f $@ ]; then $(call eco_route,3_repaired,4_routed); fi
+
+# FINAL: FILL, REPORT AND GDS OF THE ECO
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/4_routed.odb
+	cp $(ECO_RESULTS)/4_routed.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $< $@
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb $(call stamp,flow/final_pre.tcl)
+	$(ECO_ORFS) do-finish
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(ECO_ORFS) do-gds
+
+eco-final: $(ECO_RESULTS)/6_final.gds
+
+eco-patch: $(ECO_RESULTS)/2_routed.odb
 
 # FOUR-STATE RESET CHECK
 xcheck:
