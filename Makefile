@@ -250,17 +250,17 @@ $(ECO_RESULTS)/0_start.odb: $(RESULTS)/6_final.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/0_start.sdc
 	cp $(RESULTS)/6_final.odb $@
 
-$(ECO_RESULTS)/1_patch.odb: $(ECO_RESULTS)/0_start.odb $(ECO_BUILD)/edits.tcl $(call stamp,flow/eco_patch.tcl)
+$(ECO_RESULTS)/1_patch.odb: $(ECO_RESULTS)/0_start.odb $(ECO_BUILD)/edits.tcl $(call stamp,flow/eco_patch.tcl flow/eco_common.tcl)
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=eco_1_patch \
 	  ECO_EDITS=$(abspath $(ECO_BUILD)/edits.tcl)
 
 # INCREMENTAL ROUTE
 # Only the nets whose pins changed are routed (flow/eco_patch_route.tcl).
-# The route runs again, at most three times, while violations name nets that
-# kept their wires: each attempt routes those nets too.
+# The route runs again, at most five times, while violations or pins without
+# access name nets that kept their wires: each attempt routes those nets too.
 define eco_route
 	rm -f $(ECO_RESULTS)/$(2)_nets.txt
-	for attempt in 1 2 3; do \
+	for attempt in 1 2 3 4 5; do \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch_route.tcl RUN_LOG_NAME_STEM=eco_$(2)_$$attempt \
 	    ECO_FROM=$(1) ECO_TO=$(2) && exit 0; \
 	done; exit 1
@@ -277,7 +277,7 @@ $(ECO_RESULTS)/2_routed.spef: $(ECO_RESULTS)/2_routed.odb $(call stamp,flow/eco_
 # Setup, hold, slew and capacitance on the extracted layout. A repair is
 # routed like the patch; without one the routed database goes on as it is.
 $(ECO_RESULTS)/4_routed.odb: $(ECO_RESULTS)/2_routed.odb $(ECO_RESULTS)/2_routed.spef \
-  $(call stamp,flow/eco_patch_repair.tcl flow/eco_patch_route.tcl)
+  $(call stamp,flow/eco_patch_repair.tcl flow/eco_common.tcl flow/eco_patch_route.tcl)
 	rm -f $@ $(ECO_RESULTS)/3_repaired.odb
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch_repair.tcl RUN_LOG_NAME_STEM=eco_3_repair
 	if [ ! -f $@ ]; then $(call eco_route,3_repaired,4_routed); fi

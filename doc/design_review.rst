@@ -171,3 +171,8 @@ Found during implementation
      - serious
      - The drain's request and issue registers run on the free clock, and its datapath gates open on the registered run flags: one gate for each group of four banks' word registers, one for the LDPC buffer and one for the UCI buffer. Station 0's lane registers load with ``take`` on the free clock, and the lane-group gates open from registered valids. The drain latency stays at 7 cycles.
      - every bench run (figures unchanged), gating checks in the full pass record
+   * - I7
+     - While a commit waits for a drain of its own context, the core claims and drops the context on alternate ``clk`` cycles, and STATUS showed the claim, so a context's busy bit read 0 or 1 at random through the wait. Software that polls the bit could take a waiting commit for a running one.
+     - minor
+     - Release 1.2, as an ECO on the release 1.1 database. STATUS takes its busy bits from two new registers that are set only once the claim has succeeded. The drain still sees the claim.
+     - ``busy`` (patched bench), which fails on the frozen RTL

@@ -4,6 +4,7 @@ set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+source [file join [file dirname [info script]] eco_common.tcl]
 
 # EXTRACTED PARASITICS
 # From the session before, as sign-off reads them: one set of rules for the
@@ -37,26 +38,15 @@ foreach pin [get_pins -hierarchical {eco_cell_*/Y u_core_ctrl.ctx_busy*/QN u_ahb
     >> $::env(REPORTS_DIR)/eco_patch_paths.rpt
 }
 
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return [lsort $pins]
-}
 foreach inst [$block getInsts] {
   set before([$inst getName]) [[$inst getMaster] getName]
 }
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set pins_before([$net getName]) [net_pins $net]
-}
+set pins_before [record_pins $block]
 
 # REPAIRS
 # The frozen block met every check of sign-off, and repairs with the flow's
 # margins would resize cells all over it. These aim at zero, so only what the
 # patch made fail is touched.
-remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 0 -cap_margin 0 -verbose
 repair_timing -setup -setup_margin 0 -verbose
@@ -83,31 +73,13 @@ if {![llength $added] && ![llength $resized]} {
 }
 
 # LEGALISATION
-set locked {}
-foreach inst [$block getInsts] {
-  if {[info exists before([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+set fillers [remove_fillers_near $block [concat $added $resized] 2]
+legalise $block [concat $added $resized]
+restore_fillers $block $fillers [concat $added $resized]
+global_connect
 
 # CHANGED NETS
-set changed {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} {
-    lappend changed $net
-  }
-}
+set changed [changed_nets $block $pins_before]
 foreach inst [concat $added $resized] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

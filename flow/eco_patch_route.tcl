@@ -54,21 +54,14 @@ foreach net [$block getNets] {
 puts "ECO route: [dict size $changed] nets to route, $kept keep their wires"
 
 # DETAILED ROUTE
-set report $::env(REPORTS_DIR)/eco_${to}_drc.rpt
-file delete $report
-detailed_route -droute_end_iter 2 -output_drc $report -verbose 1
-if {![file exists $report]} {
-  error "ECO: the router wrote no violation report"
-}
-set file [open $report]
-set violations [read $file]
-close $file
-
-# A violation beside a kept net sends that net to the next attempt.
-if {[string length [string trim $violations]]} {
+# A kept net beside a violation, or with a pin that the router finds no
+# access to (DRT-1231, also on nets far from the patch), goes to the next
+# attempt, which routes it too.
+proc next_attempt {names} {
+  global block changed results to
   set named 0
   set file [open $results/${to}_nets.txt a]
-  foreach {match name} [regexp -all -inline {net:(\S+)} $violations] {
+  foreach name $names {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net isSpecial] || [dict exists $changed $name]} continue
     dict set changed $name 1
@@ -76,7 +69,50 @@ if {[string length [string trim $violations]]} {
     incr named
   }
   close $file
-  error "ECO: violations after the route, $named more nets for the next attempt"
+  return $named
+}
+
+set report $::env(REPORTS_DIR)/eco_${to}_drc.rpt
+file delete $report
+if {[catch {detailed_route -droute_end_iter 2 -output_drc $report -verbose 1} message]} {
+  if {![string match *DRT-1231* $message]} {
+    error "ECO: detailed route failed: $message"
+  }
+  set text $message
+  set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+  if {[file exists $log]} {
+    set file [open $log]
+    append text \n [read $file]
+    close $file
+  }
+  set names {}
+  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} continue
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    if {$net ne "NULL"} {
+      lappend names [$net getName]
+    }
+  }
+  set named [next_attempt $names]
+  if {!$named} {
+    error "ECO: DRT-1231 named no net that this attempt kept: $message"
+  }
+  error "ECO: DRT-1231, $named more nets for the next attempt"
+}
+if {![file exists $report]} {
+  error "ECO: the router wrote no violation report"
+}
+set file [open $report]
+set violations [read $file]
+close $file
+if {[string length [string trim $violations]]} {
+  set names {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $violations] {
+    lappend names $name
+  }
+  error "ECO: violations after the route, [next_attempt $names] more nets for the next attempt"
 }
 if {![design_is_routed]} {
   error "ECO: the design has unrouted nets"

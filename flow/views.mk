@@ -28,14 +28,19 @@ views-timing: $(VIEW_LIBS) $(VIEWS)/kaunas_rcb.v $(VIEWS)/kaunas_rcb.spef
 	python3 scripts/check_liberty.py $(VIEWS) --build $(VIEWS)/check
 
 # Write latency of every bank and drain latency, on the RTL and the netlist.
+LATENCY_DESIGN ?= design.json
+
 views-latency: $(VIEWS)/kaunas_rcb.v
-	python3 scripts/latency_table.py $(VIEWS)/kaunas_rcb.v --build $(VIEWS)/latency --out $(VIEWS)
+	python3 scripts/latency_table.py $(VIEWS)/kaunas_rcb.v --design $(LATENCY_DESIGN) \
+	  --build $(VIEWS)/latency --out $(VIEWS)
 
 # VERSION
 # The views carry the release number and the commit they were built from.
+VIEWS_RELEASE ?= $(shell cat VERSION)
+
 $(VIEWS)/VERSION: $(VIEWS_ODB) $(call stamp,VERSION)
 	mkdir -p $(VIEWS)
-	{ cat VERSION; echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- . ':!build' || echo ' with changes')"; } > $@
+	{ echo $(VIEWS_RELEASE); echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- . ':!build' || echo ' with changes')"; } > $@
 
 # ABSTRACT AND NETLIST
 $(VIEWS)/kaunas_rcb.lef $(VIEWS)/kaunas_rcb.v &: $(VIEWS_ODB) \

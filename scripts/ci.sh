@@ -61,9 +61,23 @@ grep -qx 'SELF-TEST PASS' "$LOGS/latency.log" || status=1
 record "latency table fails on bad bench output" $status "$LOGS/latency.log"
 
 # SIGN-OFF FUNCTION CHECKS, BESIDE THE FLOW
-signoff run signoff/kaunas_rcb.toml --only lock,design,bench,coverage,mutants \
-  --out build/signoff/function -j 4 > "$LOGS/function.log" 2>&1 &
+# Release 1.1's bench on the frozen RTL, then the ECO's bench, coverage and
+# mutants on the patched copy, which the busy-bit test below writes.
+{
+  signoff run signoff/kaunas_rcb.toml --only lock,design,bench,coverage,mutants \
+    --out build/signoff/function -j 4 > "$LOGS/function.log" 2>&1
+  signoff run signoff/kaunas_rcb_eco.toml --only design,bench,coverage,mutants \
+    --out build/signoff/eco_function -j 4 > "$LOGS/eco_function.log" 2>&1
+} &
 function_job=$!
+
+# BUSY-BIT TEST OF THE ECO
+# It must fail on the frozen RTL and pass on the patched RTL, where every
+# other run of the bench passes too.
+bash scripts/eco_bench.sh > "$LOGS/eco_bench.log" 2>&1
+status=$?
+grep -qx 'PASS' "$LOGS/eco_bench.log" || status=1
+record "busy-bit test: fails on the frozen RTL, passes with every run on the patched RTL" $status "$LOGS/eco_bench.log"
 
 # FLOW THROUGH PLACEMENT
 make place BUILD="$BUILD" > "$LOGS/flow.log" 2>&1
@@ -147,8 +161,10 @@ record "early sign-off on the placed database" $status "$LOGS/early.log"
 wait $function_job
 verdict "$LOGS/function.log"
 record "sign-off lock, design, bench, coverage and mutants" $? "$LOGS/function.log"
+verdict "$LOGS/eco_function.log"
+record "sign-off design, bench, coverage and mutants of the ECO" $? "$LOGS/eco_function.log"
 
-for log in function early; do
+for log in function eco_function early; do
   echo "--- $log"
   grep -E '^(PASS|FAIL|N/A) |^SIGNOFF|^figures' "$LOGS/$log.log"
 done

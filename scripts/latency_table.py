@@ -20,8 +20,6 @@ KIT_MODELS = [
     "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
 ]
 OWN_MODELS = ["tb/scan/scan_cells.v", "tb/netlist_flops.v"]
-BENCH_FILES = ["tb/models/sram_report_pkg.sv", "tb/models/fakeregfile_128x64.sv",
-               "tb/models/fakeregfile_64x64.sv", "tb/rcb_case_pkg.sv", "tb/kaunas_rcb_tb.sv"]
 TOP = "kaunas_rcb_tb"
 # The workload run measures the UL-SCH banks and the LDPC drain, the UCI run
 # the UCI banks and the UCI drain.
@@ -204,8 +202,10 @@ def models_missing(netlist_text, models):
 def simulate(design, netlist, build, jobs, problems):
     folder = os.path.join(build, design)
     os.makedirs(folder, exist_ok=True)
-    with open(os.path.join(ROOT, "design.json")) as handle:
-        rtl_files = json.load(handle)["files"]
+    with open(os.path.join(ROOT, DESIGN)) as handle:
+        description = json.load(handle)
+    rtl_files = description["files"]
+    bench_files = description["bench"]["files"]
     models = [os.path.join(ROOT, "tb/scan/scan_cells.v")]
     if netlist is None:
         design_files = [os.path.join(ROOT, path) for path in rtl_files]
@@ -232,7 +232,7 @@ def simulate(design, netlist, build, jobs, problems):
 
     objects = os.path.join(folder, "obj")
     shutil.rmtree(objects, ignore_errors=True)
-    sources = models + design_files + [os.path.join(ROOT, path) for path in BENCH_FILES]
+    sources = models + design_files + [os.path.join(ROOT, path) for path in bench_files]
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "--top-module", TOP,
                "--Mdir", objects, "-o", "bench", "-j", str(jobs), "--build-jobs", str(jobs), "-CFLAGS", "-O1",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-SPECIFYIGN", "-Wno-TIMESCALEMOD",
@@ -303,6 +303,7 @@ def self_test(texts, limits):
 parser = argparse.ArgumentParser(description="Per-bank write latency and drain latency from the testbench, "
                                              "on the RTL and on gate-level netlists")
 parser.add_argument("netlists", nargs="*", help=f"netlists (.v) to simulate beside the RTL, by default {DEFAULT_NETLIST}")
+parser.add_argument("--design", default="design.json", help="design description, by default design.json")
 parser.add_argument("--no-rtl", action="store_true", help="simulate the netlists only")
 parser.add_argument("--build", default=DEFAULT_BUILD, help=f"build folder, by default {DEFAULT_BUILD}")
 parser.add_argument("--out", help="folder for kaunas_rcb_latency.csv and .txt, by default the build folder")
@@ -310,6 +311,7 @@ parser.add_argument("--jobs", type=int, default=2, help="Verilator build jobs")
 parser.add_argument("--self-test", action="store_true",
                     help="run the bench on the RTL, then show the check failing on broken copies of its output")
 arguments = parser.parse_args()
+DESIGN = arguments.design
 
 build = os.path.abspath(arguments.build)
 os.makedirs(build, exist_ok=True)

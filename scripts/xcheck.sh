@@ -2,6 +2,7 @@
 # Usage: scripts/xcheck.sh
 #   XCHECK_RTL=FILE  compile FILE in place of the rtl/ file of the same name
 #   XCHECK_BUILD=DIR build folder (default build/xcheck)
+#   XCHECK_DESIGN=FILE design description (default design.json)
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -10,7 +11,8 @@ BUILD=${XCHECK_BUILD:-build/xcheck}
 mkdir -p "$BUILD"
 
 # SOURCES
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
+  "${XCHECK_DESIGN:-design.json}")
 
 if [ -n "${XCHECK_RTL:-}" ]; then
   replaced=0
