@@ -35,7 +35,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(abspath $(BUILD)) \
   DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: eco-sources eco-edits eco-patch eco-final all synth floorplan place cts grt route eco final place-report picture picture-final check-pins clock-report clean ci xcheck signoff
+.PHONY: eco-sources eco-edits eco-final eco-incremental all synth floorplan place cts grt route eco final place-report picture picture-final check-pins clock-report clean ci xcheck signoff
 
 all: views
 
@@ -250,43 +250,42 @@ $(ECO_RESULTS)/0_start.odb: $(RESULTS)/6_final.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/0_start.sdc
 	cp $(RESULTS)/6_final.odb $@
 
-$(ECO_RESULTS)/1_patch.odb: $(ECO_RESULTS)/0_start.odb $(ECO_BUILD)/edits.tcl $(call stamp,flow/eco_patch.tcl flow/eco_common.tcl)
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=eco_1_patch \
+# The patch leaves the new cells placed and the changed nets without wires,
+# under the name that the release ECO's route stage reads.
+$(ECO_RESULTS)/5_4_eco.odb: $(ECO_RESULTS)/0_start.odb $(ECO_BUILD)/edits.tcl \
+  $(call stamp,flow/eco_patch.tcl)
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=5_4_eco_patch \
 	  ECO_EDITS=$(abspath $(ECO_BUILD)/edits.tcl)
 
+# ROUTE, EXTRACTION AND VT SWAPS
+# The release ECO's stages, run on the patched database. The route takes
+# every signal net again along its guides, because the incremental route
+# below did not converge on the release database (runs/eco.rst).
+$(ECO_RESULTS)/5_5_rerouted.odb: $(ECO_RESULTS)/5_4_eco.odb $(call stamp,flow/eco_route.tcl)
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
+
+$(ECO_RESULTS)/5_5_rerouted.spef: $(ECO_RESULTS)/5_5_rerouted.odb $(call stamp,flow/eco_extract.tcl)
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_5_rerouted.odb $(ECO_RESULTS)/5_5_rerouted.spef \
+  $(call stamp,flow/eco_vt.tcl)
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt
+
 # INCREMENTAL ROUTE
-# Only the nets whose pins changed are routed (flow/eco_patch_route.tcl).
-# The route runs again, at most five times, while violations or pins without
-# access name nets that kept their wires: each attempt routes those nets too.
-define eco_route
-	rm -f $(ECO_RESULTS)/$(2)_nets.txt
-	for attempt in 1 2 3 4 5; do \
-	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch_route.tcl RUN_LOG_NAME_STEM=eco_$(2)_$$attempt \
-	    ECO_FROM=$(1) ECO_TO=$(2) && exit 0; \
+# Only the nets whose pins changed, with the kept nets' guides removed
+# (flow/eco_patch_route.tcl). Each attempt routes again with the nets that
+# a pin without access (DRT-1231) or a violation named, at most three times.
+# Not part of eco-final: on run r12's database it left over 600 violations.
+$(ECO_RESULTS)/2_routed.odb: $(ECO_RESULTS)/5_4_eco.odb $(call stamp,flow/eco_patch_route.tcl)
+	rm -f $(ECO_RESULTS)/2_routed_nets.txt
+	for attempt in 1 2 3; do \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch_route.tcl RUN_LOG_NAME_STEM=eco_2_routed_$$attempt \
+	    ECO_FROM=5_4_eco ECO_TO=2_routed && exit 0; \
 	done; exit 1
-endef
 
-$(ECO_RESULTS)/2_routed.odb: $(ECO_RESULTS)/1_patch.odb $(call stamp,flow/eco_patch_route.tcl)
-	$(call eco_route,1_patch,2_routed)
-
-$(ECO_RESULTS)/2_routed.spef: $(ECO_RESULTS)/2_routed.odb $(call stamp,flow/eco_patch_extract.tcl)
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch_extract.tcl RUN_LOG_NAME_STEM=eco_2_extract \
-	  ECO_STAGE=2_routed
-
-# REPAIR
-# Setup, hold, slew and capacitance on the extracted layout. A repair is
-# routed like the patch; without one the routed database goes on as it is.
-$(ECO_RESULTS)/4_routed.odb: $(ECO_RESULTS)/2_routed.odb $(ECO_RESULTS)/2_routed.spef \
-  $(call stamp,flow/eco_patch_repair.tcl flow/eco_common.tcl flow/eco_patch_route.tcl)
-	rm -f $@ $(ECO_RESULTS)/3_repaired.odb
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch_repair.tcl RUN_LOG_NAME_STEM=eco_3_repair
-	if [ ! -f $@ ]; then $(call eco_route,3_repaired,4_routed); fi
+eco-incremental: $(ECO_RESULTS)/2_routed.odb
 
 # FINAL: FILL, REPORT AND GDS OF THE ECO
-$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/4_routed.odb
-	cp $(ECO_RESULTS)/4_routed.sdc $(ECO_RESULTS)/5_route.sdc
-	cp $< $@
-
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb $(call stamp,flow/final_pre.tcl)
 	$(ECO_ORFS) do-finish
 

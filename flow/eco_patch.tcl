@@ -4,7 +4,6 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)
 source $::env(ECO_EDITS)
-source [file join [file dirname [info script]] eco_common.tcl]
 
 # RENAMED REGISTERS
 # Renamed first, so that their nets don't count as changed. Two steps, so
@@ -26,7 +25,21 @@ foreach pair $eco_renames {
 }
 
 # STATE BEFORE THE PATCH
-set pins_before [record_pins $block]
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    set pins_before([$net getName]) [net_pins $net]
+  }
+}
 
 global_route -start_incremental
 
@@ -231,15 +244,35 @@ foreach entry $eco_clock_peers {
 global_connect
 
 # LEGALISATION
-set fillers [remove_fillers_near $block $added 2]
-legalise $block $added
-restore_fillers $block $fillers $added
-global_connect
+# Every frozen cell is locked, so only the new cells move.
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
 
 # CHANGED NETS
 # Only nets whose pins changed lose their wires and are routed again.
-set changed [changed_nets $block $pins_before]
-set file [open $results/1_patch_nets.txt w]
+set changed {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} {
+    lappend changed $net
+  }
+}
+set file [open $results/5_4_eco_nets.txt w]
 foreach net $changed {
   puts $file [$net getName]
   set wire [$net getWire]
@@ -257,5 +290,5 @@ foreach net $changed {
   }
 }
 
-orfs_write_db $results/1_patch.odb
-orfs_write_sdc $results/1_patch.sdc
+orfs_write_db $results/5_4_eco.odb
+orfs_write_sdc $results/5_4_eco.sdc

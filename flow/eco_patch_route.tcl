@@ -31,6 +31,11 @@ foreach name [dict keys $neighbours] {
 }
 set changed [dict merge $changed $neighbours]
 
+# FILLERS
+# Out during the route, as in the flow. Filler placement afterwards puts the
+# same ones back wherever nothing changed.
+remove_fillers
+
 # GUIDES OF THE KEPT NETS
 # The router lays track assignment over every net that has guides, also over
 # nets that keep their wires, and the ECO route of run r10 drowned in 1.5
