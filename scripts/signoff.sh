@@ -85,18 +85,25 @@ judge() {
 # The ECO starts from the release 1.1 database, so both are built and both
 # are signed off. MAKE_ARGS can hold make options, such as -o for a final
 # database that is to be judged as it stands.
+# LEVELS=eco judges the ECO alone, on a release database built before.
+LEVELS=${LEVELS:-base eco}
 setup base base build/views-1.1 1.1
-make final views "${VIEW_ARGS[@]}" ${MAKE_ARGS:-} > "$LEVEL_LOGS/flow.log" 2>&1
-record "base: flow to GDS and hand-off views" $? "$LEVEL_LOGS/flow.log"
+BASE_FINAL=$FINAL
+if [[ " $LEVELS " == *" base "* ]]; then
+  make final views "${VIEW_ARGS[@]}" ${MAKE_ARGS:-} > "$LEVEL_LOGS/flow.log" 2>&1
+  record "base: flow to GDS and hand-off views" $? "$LEVEL_LOGS/flow.log"
+fi
 
 # FUNCTIONAL ECO OF 1.2
 # Built before either level is judged, so that its route has the machine to
 # itself. The release database is taken as built.
 mkdir -p "$LOGS/eco"
-make eco-final BUILD="$BUILD" -o "$FINAL" ${MAKE_ARGS:-} > "$LOGS/eco/eco.log" 2>&1
+make eco-final BUILD="$BUILD" -o "$BASE_FINAL" ${MAKE_ARGS:-} > "$LOGS/eco/eco.log" 2>&1
 eco_status=$?
 
-judge signoff/kaunas_rcb.toml design.json
+if [[ " $LEVELS " == *" base "* ]]; then
+  judge signoff/kaunas_rcb.toml design.json
+fi
 
 setup eco eco build/views "$(cat VERSION)"
 if [ "$eco_status" -eq 0 ]; then
@@ -112,7 +119,7 @@ bash scripts/eco_bench.sh build/views/kaunas_rcb.v > "$LOGS/eco_bench.log" 2>&1
 record "busy-bit test fails on the frozen RTL and passes on the patched RTL and the ECO netlist" \
   $? "$LOGS/eco_bench.log"
 
-for name in base eco; do
+for name in $LEVELS; do
   echo "--- signoff, $name"
   grep -E '^(PASS|FAIL|N/A) |^SIGNOFF|^figures' "$LOGS/$name/signoff.log"
 done
