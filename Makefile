@@ -260,7 +260,8 @@ $(ECO_RESULTS)/5_4_eco.odb: $(ECO_RESULTS)/0_start.odb $(ECO_BUILD)/edits.tcl \
 # ROUTE, EXTRACTION AND VT SWAPS
 # The release ECO's stages, run on the patched database. The route takes
 # every signal net again along its guides, because the incremental route
-# below did not converge on the release database (runs/eco.rst).
+# below did not converge on the release database (Functional ECO of
+# release 1.2, in the run records).
 $(ECO_RESULTS)/5_5_rerouted.odb: $(ECO_RESULTS)/5_4_eco.odb $(call stamp,flow/eco_route.tcl)
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
 

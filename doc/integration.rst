@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Kaunas-RCB is one flat ASAP7 block, ``kaunas_rcb``, with two clocks, two resets, four interfaces and sixteen scan chains. This note lists what chip integration needs beyond the interface note. Layout figures are from run r12, the release run of 1.1, which ``make signoff`` built in a fresh clone from r11's synthesis and floorplan (Closure, in the run records), and each names the command that gave it. The views of r12 carry commit ``5eca4b6``. Sign-off of r12 ended ``SIGNOFF PASS`` with 28 checks passed, so the block is signed off.
+Kaunas-RCB is one flat ASAP7 block, ``kaunas_rcb``, with two clocks, two resets, four interfaces and sixteen scan chains. This note lists what chip integration needs beyond the interface note. Layout figures are from run r12, the release run of 1.1, which ``make signoff`` built in a fresh clone from r11's synthesis and floorplan (Closure, in the run records), and each names the command that gave it. The views of r12 carry commit ``5eca4b6``. Sign-off of r12 ended ``SIGNOFF PASS`` with 28 checks passed, so the block is signed off. Release 1.2, which changes the STATUS busy bits by an ECO on r12's database, is not released yet. Its figures are in the release note, and the figures here stay those of release 1.1 until its release run.
 
 Placement and pins
 ------------------

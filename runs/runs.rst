@@ -136,3 +136,33 @@ Every run that decided something, newest last. Placement runs take their timing 
      - 0 router violations, DRC clean on the sampled windows
      - 16,378 cell area in sign-off, 115,115 cells after synthesis
      - :doc:`closure`
+   * - full r13 (release run of 1.2, stopped)
+     - ``5172a05`` in a fresh clone with an empty build folder, by ``make signoff``
+     - detailed route of release 1.1, then stopped
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 router violations after the detailed route (the same counts as r12)
+     - 115,135 cells after synthesis, as r12
+     - :doc:`eco`
+   * - ECO t1 to t5
+     - ``2bad26a`` to ``d211a5a`` (incremental route of the changed nets on r12's patched database)
+     - detailed route, stopped or failed
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 732 violations after the first pass, 634 after the second, DRT-1231 on untouched pins
+     - not recorded
+     - :doc:`eco`
+   * - ECO e1 (trial of 1.2)
+     - ``d211a5a``, sign-off and own checks at ``7e3dfd1`` with the records uncommitted, on r12's final database
+     - ECO to GDS, views, full sign-off of the ECO
+     - +7.4 (sign-off, extracted, propagated clocks)
+     - 0
+     - +7.6
+     - 0
+     - 0 router violations after the whole-block route
+     - 16,379 cell area in sign-off, 117,113 final cells
+     - :doc:`eco`

@@ -16,3 +16,20 @@ kaunas_rcb,setup_slack_ns,0.0094
 kaunas_rcb,synth_cells,115115
 kaunas_rcb,timed_endpoints,73546
 kaunas_rcb,wire_length_um,801802
+kaunas_rcb_eco,bench_lane_rate_permille,1000
+kaunas_rcb_eco,bench_max_drain_latency,7
+kaunas_rcb_eco,bench_max_write_latency,9
+kaunas_rcb_eco,bench_write_latency_spread,0
+kaunas_rcb_eco,cell_area_um2,16378.7
+kaunas_rcb_eco,core_area_um2,43206.3
+kaunas_rcb_eco,die_area_um2,45071.1
+kaunas_rcb_eco,excepted_endpoints,2488
+kaunas_rcb_eco,exceptions,10
+kaunas_rcb_eco,hold_slack_ns,0.007609
+kaunas_rcb_eco,max_delays_ns,13.5
+kaunas_rcb_eco,period_ns,1
+kaunas_rcb_eco,power_mw,167.375
+kaunas_rcb_eco,setup_slack_ns,0.007392
+kaunas_rcb_eco,synth_cells,114480
+kaunas_rcb_eco,timed_endpoints,73554
+kaunas_rcb_eco,wire_length_um,801569

@@ -1,0 +1,191 @@
+Functional ECO of release 1.2
+=============================
+
+Release 1.2 changes one behaviour of the signed-off release 1.1: the STATUS busy bits of a context no longer read 0 or 1 at random while a commit waits for a drain of that context (design review I7). The change is made as an ECO on release 1.1's routed database. The frozen RTL, testbench and flow scripts are unchanged, and the RTL and bench changes are patches in ``eco/`` that ``make eco-sources`` applies to a copy under ``build/eco/src``. Every run here used 8 threads unless it says otherwise.
+
+The change
+----------
+
+The core claims a context for four ``clk`` cycles before it takes a commit, and drops the claim when a drain of that context runs. The drain must see the claim, so ``ctx_busy`` stays as it was. STATUS now takes its busy bits from two new registers, ``status_busy``, which are set while the core sweeps or streams a taken commit of that context (``eco/status_busy.patch``). In gates that is two flops and the decode of the state register's upper bit with the context and the reset. The interface note (STATUS) and the reference model describe the new behaviour.
+
+The bench patch (``eco/bench.patch``) adds the run ``busy``. It reads STATUS at every ``hclk`` edge through a new-data commit of each context that waits for a stalled LDPC drain of its own context, released at ten different ``clk`` phases, and through a commit made while the other context drains, and it checks every sample against the interface note. The check in ``poll_waiting_status`` that expected the old random reads now expects PENDING alone. ``scripts/eco_bench.sh`` runs it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - result
+   * - frozen RTL, patched bench, ``+test=busy``
+     - fails on its first STATUS sample of the wait: ``STATUS sample 00000011 at hclk 218 (clk 546): PENDING alone expected while the commit waits for the drain of its context``
+   * - patched RTL, the twelve runs of the frozen bench and ``busy``
+     - all 13 pass
+   * - ECO netlist of trial e1 (``build/views/kaunas_rcb.v``), ``+test=busy``
+     - passes
+
+Sign-off of the patched RTL's bench (``signoff run signoff/kaunas_rcb_eco.toml --only design,bench,coverage,mutants``) passed: design 14 of 14, bench 16 of 16, coverage 3 of 3 and mutants 2 of 2 (survivor 93 is the one that ``tb/formal/uci_gate_open.sby`` proves harmless). Sign-off takes at most twelve runs, so the ECO's ``design.json`` leaves out the second backpressure seed, which ``scripts/eco_bench.sh`` still runs.
+
+Finding the cones
+-----------------
+
+The patched copy is synthesised by ``flow/synth.tcl`` like the frozen RTL. ABC maps the whole block again, and the patched netlist has 114,500 cells against 115,135, so the mapped netlists differ all over and can't show what changed. ``flow/eco_generic.tcl`` runs ``flow/synth.tcl`` up to technology mapping on both RTL versions, and ``flow/eco_cones.py`` compares every register, macro input and output port of the two generic netlists by the structure of its fan-in cone, traced back to registers, ports and constants. The comparison pairs registers by name, and then pairs a register whose cone matches no register of its name with a frozen register of the same cone. Synthesis names a flop after the net that its output drives, so the two context-busy flops, which drove the synchronisers' inputs in 1.1, were named ``u_ahb_regs.u_sync_busy0.d$_SDFF_PN0_`` and ``u_ahb_regs.u_sync_busy1.d$_SDFF_PN0_`` there and are named ``u_core_ctrl.ctx_busy[0]`` and ``[1]`` in the patched netlist, where the new status flops take the old names. From ``build/eco/edits.log``::
+
+    paired u_core_ctrl.ctx_busy[0]$_SDFF_PN0_ with frozen u_ahb_regs.u_sync_busy0.d$_SDFF_PN0_
+    paired u_core_ctrl.ctx_busy[1]$_SDFF_PN0_ with frozen u_ahb_regs.u_sync_busy1.d$_SDFF_PN0_
+    changed new:u_ahb_regs.u_sync_busy0.d$_SDFF_PN0_
+    changed new:u_ahb_regs.u_sync_busy1.d$_SDFF_PN0_
+    changed u_ahb_regs.u_sync_busy0.meta$_DFF_P_
+    changed u_ahb_regs.u_sync_busy1.meta$_DFF_P_
+    4 changed endpoints, 2 new registers, 0 removed registers, 6 cells copied
+
+A first comparison without commutative inputs in any order found 432 changed endpoints in the scheduler and the symbol walk, all with the same gates and leaves. Yosys had only swapped the inputs of AND, OR and XOR gates there, so the inputs of those gates are now compared as a set.
+
+The patch
+---------
+
+``flow/eco_patch.tcl`` works on a copy of release 1.1's ``6_final.odb``. It renames the two context-busy flops to their patched names, so that sign-off pairs every register with the patched netlist by name, creates the two new flops as ``SDFHx1_ASAP7_75t_L`` and the six gates of their cones from the patched netlist (buffers left out), connects the endpoints, and removes the gates left without a load. Each new flop takes the clock net and scan enable of the nearest frozen flop on its clock and joins that flop's scan chain right after it. The new cells start at the centre of the cells they connect to, and the detailed placer moves only them, with every other cell locked. On run r12's database (``5_4_eco_patch.log``)::
+
+    ECO: removed _110868_ (INVx1_ASAP7_75t_L)
+    ECO: u_ahb_regs.u_sync_busy0.d$_SDFF_PN0_ clocked from clknet_leaf_154_clk_regs, scan chain u_core_ctrl.commit_ack$_SDFF_PN0_ -> u_ahb_regs.u_sync_busy0.d$_SDFF_PN0_ -> u_rep_sched.item_rv\[1\]$_SDFFCE_PN0P_
+    ECO: u_ahb_regs.u_sync_busy1.d$_SDFF_PN0_ clocked from clknet_leaf_154_clk_regs, scan chain u_core_ctrl.commit_ack$_SDFF_PN0_ -> u_ahb_regs.u_sync_busy1.d$_SDFF_PN0_ -> u_ahb_regs.u_sync_busy0.d$_SDFF_PN0_
+    ECO patch: 8 cells added, 1 removed, 2 renamed, 16 nets to route
+
+The plan for the change allows 12 added cells and 40 rerouted nets (release note, Release 1.2), and ``signoff/kaunas_rcb_eco.toml`` holds them as goals. Two runs of the patch on the same start wrote bit-identical databases.
+
+The incremental route
+---------------------
+
+Run r10's incremental ECO route reported 1,533,931 violations at 30% of its first pass, at 44 GB, and was stopped. Its log and the router's source explain the scale. The route session read the guides of every net (1,206,669) and ran track assignment on all of them (552,246 vertical and 400,223 horizontal wires, as many as a full route), although only 411 nets had lost their wires. Every net that kept its wire was marked as routed, so the first three passes ran in the router's incremental mode, which never rips such a net up, and the track-assignment segments of some 116,900 nets lay over their own old wires. Markers are added only when a batch of workers ends, so the clean first fifth meant nothing. We did not reproduce the 1.5 million markers, so this cause is likely but not proved.
+
+``flow/eco_patch_route.tcl`` removes the guides of every net that keeps its wire and stops the route after those three passes. Track assignment then handles 126 and 121 wires. On r12's patched database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - setting
+     - result
+   * - t1
+     - the r10 procedure (old wires and every guide kept)
+     - stopped by us at 10% of the first pass (17.6 GB), to leave room for the release run beside it
+   * - t2
+     - guides of kept nets removed, 2 threads
+     - killed by the kernel at 9.5 GB beside the release run's detailed route, as its memory priority was set
+   * - t3
+     - guides of kept nets removed
+     - DRT-1231 at 40% of the first pass: ``Pin u_place.u_pos.s2_lane_index\[29\]$_DFF_P_/SE does not have access point``, a flop far from the patch; 41.1 GB, 8.5 minutes
+   * - t4
+     - as t3, with that pin's scan-enable net routed anew
+     - 732 violations after the first pass (11 minutes) and 708 at 30% of the second; stopped
+   * - t5
+     - as t4, with every filler removed for the route
+     - the same DRT-1231 in the first attempt; with its net routed anew, 732 violations after the first pass, 634 after the second, then DRT-1231 on ``u_store.u_queue.entry_lane\[0\]\[155\]$_DFFE_PP_/SE``; stopped
+
+The incremental route takes as much memory as a whole one (41 GB), and each pass about as long, because every worker of the die loads and checks the kept wires. We did not find where its 732 violations lie: the router writes its report only at the end, and no trial reached it. The next step is to write the report after every pass (``-drc_report_iter_step 1``). ``make eco-incremental`` keeps the route for that work. The ECO therefore routes with the release ECO's stages, which remove every signal wire and route the whole block along its guides, then extract and swap Vt flavours.
+
+Trial e1 on release 1.1's database
+----------------------------------
+
+Trial e1 ran the ECO stages on run r12's final database. The patch of t5 and the release ECO's route ran as the commands of their make rules, and ``LEVELS=eco bash scripts/signoff.sh``, with the patched database taken as built (``-o``), made the rest of ``make eco-final``, the views, the sign-off run and the own checks. The route removed every signal wire and routed the block along its guides in 52 minutes at 41.7 GB, ending with no violation (``5_4_eco_route.log``: ``Number of violations = 0``). The Vt-swap stage then found one path under 2 ps::
+
+    Vt swap before: setup 1.4 ps, hold 9.0 ps
+    Vt swap: 7 cells changed flavour (7 setup swaps, 0 hold swaps), none moved
+    Vt swap after: setup 5.4 ps, hold 9.0 ps
+
+No timing, slew or hold repair added a cell: the stages after the patch are the release ECO's route, extraction and Vt swaps, and the release ECO's own repairs (``flow/eco.tcl``) were not run on the patched database.
+
+Sign-off of e1
+~~~~~~~~~~~~~~
+
+``signoff run signoff/kaunas_rcb_eco.toml -j 8`` on e1 (22 minutes) ended ``SIGNOFF FAIL`` with 27 checks passing. Three failed:
+
+* frozen: the placement item named the removed inverter ``_110868_``, which the change removes. It is now listed under ``except`` with the renamed registers.
+* goals: ``nets_rerouted`` is 51,063 against 40, because the whole block was routed again. It stands in ``signoff/pending``.
+* record: ``runs/signoff.csv`` had no row for the ECO's configuration.
+
+With the inverter listed, ``signoff run signoff/kaunas_rcb_eco.toml -j 8 --record`` on the same build (20 minutes) wrote the ECO's 17 figures to ``runs/signoff.csv`` and ended::
+
+    PASS  frozen       6 of 6 items passed, 214 s
+            note: placement: frozen.except allows 3 changes
+    OPEN  goals        7 of 8 items passed, 0 s
+    SIGNOFF OPEN kaunas_rcb_eco (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+equiv and rtl prove 6 of 6 items each against the patched netlist and RTL, gate-level simulation passes all 24 items, and setup, hold, clocks, electrical, crossings, DRC, LVS, routing, IR drop and power pass. The frozen figures are 8 cells added, 1 removed, 7 resized (the Vt swaps) and 2 moved, which are the two status registers under the names that the context-busy registers had.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (r12)
+     - ECO trial e1
+     - limit
+   * - setup WNS at SS
+     - +9.4 ps
+     - +7.4 ps
+     - 0
+   * - hold WNS at FF
+     - +7.3 ps
+     - +7.6 ps
+     - 0
+   * - worst ``clk`` port register from the mean, SS
+     - 47.1 ps (``uci_data[53]``)
+     - 47.5 ps (``uci_data[53]``)
+     - 50 ps
+   * - the same at TT and FF
+     - 31.1 and 21.9 ps
+     - 31.4 and 22.1 ps
+     - 50 ps
+   * - worst ``hclk`` port register, SS
+     - 21.0 ps
+     - 21.4 ps
+     - 125 ps
+   * - clock-pin slew at TT
+     - 52.9 ps
+     - 51.4 ps
+     - 60 ps
+   * - power, workload at TT
+     - 167.4 mW
+     - 167.4 mW
+     - estimate
+   * - cells added, removed, resized
+     - 
+     - 8, 1, 7
+     - 12 added
+   * - nets rerouted
+     - 
+     - 51,063
+     - 40
+
+The worst port register stays 2.5 ps inside its window at SS, 0.4 ps less than in release 1.1, and clock-pin slew is 1.5 ps lower.
+
+Own checks on e1
+~~~~~~~~~~~~~~~~
+
+``LEVELS=eco make signoff`` ran the project's own checks on e1's final database and its views (``build/views``, ``VERSION`` 1.2), and all pass:
+
+* scan shift through every chain (``scripts/scan_shift.py``): 16 chains, chain 10 with 1,046 flops (1,044 in r12) and its output still not inverted, every other chain as in r12;
+* SLVT share 1.36% of 117,113 cells;
+* pins in the pin-order file and the scan targets;
+* clock report at every corner;
+* views present and readable, and the LEF abstract against the database and the pin order;
+* timing models against flat timing at SS, TT and FF, worst output arc 1.68 ps (``ldpc_data[61]``, as in r12);
+* latency table: 9 cycles on all 20 banks on the patched RTL and the ECO netlist, drains 7 and 3;
+* the four-state check on the patched RTL;
+* the busy-bit test on the ECO netlist (``scripts/eco_bench.sh``), after the failing run on the frozen RTL and the thirteen passing runs on the patched RTL.
+
+.. figure:: img/eco_e1.png
+   :width: 100%
+
+   Trial e1, final layout after the ECO.
+
+Release run r13
+---------------
+
+Run r13 is ``make signoff`` in a fresh clone of ``5172a05`` with an empty build folder and an empty stamp folder, started at the beginning of this work so that release 1.1 is rebuilt from the committed files alone. It ran synthesis, floorplan, placement, the tree, global and detailed routing in 1 hour 18 minutes. Its databases equal r12's bit for bit from synthesis through the clock tree. From global routing on the database files differ in a few thousand bytes, while the DEF written from r13's routed database equals r12's, and the detailed route went through the same violation counts (40,013, 7,702, 5,803, 257, 21 and 0). We then stopped r13 before the release ECO, because the incremental route trials needed the machine's memory (41 GB each). Its build folder keeps the routed database for the next release run.
+
+Not run
+-------
+
+* The release run of 1.2 (r13 beyond the detailed route), and so the sign-off of release 1.1's rebuild and of the ECO from the committed files alone.
+* The incremental route to its end: no trial reached the router's violation report.
+* Timing repair with new cells after the ECO route. The Vt-swap stage was enough on e1, and no stage of the ECO adds repair buffers after the route.
+* The scan capture cycle and the switching of ``scan_en``, as in release 1.1.

@@ -6,6 +6,8 @@ Kaunas-RCB is the PUSCH repetition type-B soft combiner with UCI-on-PUSCH extrac
 
 Release 1.1 is handed over from run r12 and is **signed off**: its sign-off run ended `SIGNOFF PASS` with 28 checks passing, and every own check on the final layout passes. `signoff run signoff/kaunas_rcb.toml --release` on the same build also ended `SIGNOFF PASS`, with 29 checks passing (the record against `runs/signoff.csv` among them). The release note is [doc/release.rst](doc/release.rst). Release 1.0 (run r11) was not signed off, on one scan port register outside the clock window.
 
+Release 1.2 is **not released yet**. It changes the STATUS busy bits by a functional ECO on release 1.1's database (`eco/`, `make eco-final`, and the run record Functional ECO of release 1.2). Its trial e1 on r12's database ended `SIGNOFF OPEN` with 28 checks passing, equiv and rtl against the patched design among them, and every own check passing. It routes the whole block again because the incremental route of the changed nets did not converge, and that goal stands open in `signoff/pending`. Its release run from a clean checkout has not been completed.
+
 ## Targets and results
 
 The figures are from run r12, made by `make signoff` with `SIGNOFF_ARGS=--record` in a fresh clone at 8 threads. Its build folder started with r11's synthesis and floorplan results, whose inputs are unchanged since `ab1e548`, so placement was the first stage to run. The clone was made at `037a42b` and brought to `a75eab9`, `d9e563c` and `5eca4b6` before the stages that those commits feed had run or were rebuilt. Stages are rebuilt by the content of their inputs, so the results are those of a clean checkout of `5eca4b6`, and no build input has changed from there to the commit that records them. `runs/signoff.csv` holds the recorded figures. Runs are in [runs/runs.rst](runs/runs.rst) and the record of the closure in [runs/closure.rst](runs/closure.rst).
@@ -36,8 +38,10 @@ The RTL was frozen at commit `319827d`. Its synthesis gave 13,306.0 um2 of stand
 
 ## Status
 
+The figures below name their run. Commit `5172a05` holds the figures of r12; the records of the ECO come from the commits that follow it.
+
 Closed:
-- Specification, interface and design review (R1 to R14, S1 to S6, I1 to I6) in `doc/`. The specification's Size section gives the measured cells per unit and the cost of 12 lanes (I5).
+- Specification, interface and design review (R1 to R14, S1 to S6, I1 to I7) in `doc/`. The specification's Size section gives the measured cells per unit and the cost of 12 lanes (I5).
 - Reference model, sixteen generated test cases, full RTL at full size (16 lanes, 20 macros).
 - Self-checking testbench of twelve runs. Coverage 100% of lines and 99.8% of branches, mutants 30 of 30 (all) and 19 of 20 (control). Mutant 93 is proved to change no output (`tb/formal/uci_gate_open.sby`), and 13 is caught by `reset_ahb`.
 - Four-state Icarus check: no control output unknown after reset.
@@ -45,14 +49,18 @@ Closed:
 - The flow from RTL to GDS with the fixed outline, buffered scan ports, scan chains stitched by clock gate with every chain's ends on ungated flops, port-register skew steps after the tree and in the ECO, repair margins, and scripted stages on the routed database: the ECO with its whole-block route (`flow/eco.tcl`, `flow/eco_route.tcl`), an extraction session (`flow/eco_extract.tcl`) and Vt swaps without new wires (`flow/eco_vt.tcl`).
 - Sign-off of r12: `SIGNOFF PASS`, 28 checks passing (setup, hold, clocks, electrical, rtl, equiv, gatesim, crossings, DRC, LVS, routing, IR drop, power and the goals among them).
 - Hand-off views (`make views`) with their own checks, all passing on r12: LEF against the database and the pin order, timing models within tolerance of flat timing at SS, TT and FF (worst output arc 1.68 ps against 2.5 ps), latency table, views present and readable. Integration notes and release note in `doc/`.
-- CI (`make ci`): model, cases, four-state check, the address-lane proof and its broken copy, the UCI gate proof, the latency table's self-test, sign-off lock, design, bench, coverage and mutants, flow to placement, floorplan and scan targets, SLVT share, scan shift with its broken-chain self-test, early sign-off. Commit `afe657a` (the record of r12) ran it in a fresh clone with an empty build folder and an empty HOME: 15 passed, 0 failed, 14 minutes. The commit after it changes only this line and the CI list in the run records.
+- Release 1.2's change: interface note and model settled, the RTL and bench patches in `eco/`, and the run `busy`, which samples STATUS at every `hclk` edge. It fails on the frozen RTL and passes with the other twelve runs on the patched RTL (`scripts/eco_bench.sh`). Sign-off's bench, coverage and mutants pass on the patched RTL.
+- The functional ECO flow (`make eco-final`): synthesis of the patched copy, the changed cones found on generic netlists of both RTL versions (`flow/eco_cones.py`), their copy into the release database with dead gates removed, only the new cells placed (`flow/eco_patch.tcl`), then the release ECO's route, extraction and Vt swaps. Trial e1 on r12's database: 2 flops and 6 gates added, 1 inverter removed, setup +7.4 ps, hold +7.6 ps, worst port register 47.5 ps from the mean at SS, clock-pin slew 51.4 ps.
+- The cause of r10's failed incremental route: the router laid track assignment over the guides of all 116,900 nets that kept their wires, and could not rip either copy up in its incremental passes (Functional ECO of release 1.2, in the run records).
+- `make signoff` builds release 1.1 and the ECO and signs off both levels. CI (`make ci`) also runs the busy-bit test and the ECO's bench, coverage and mutants.
 
 Open:
-- Nothing of the sign-off is open, and `signoff/pending` holds only the project's own rows.
-- Two sign-off figures pass with little room: the worst port register (`uci_data[53]`) is 2.9 ps inside the 50 ps window at SS, and clock-pin slew is 52.9 ps against 60 ps at TT.
-- The incremental ECO route (changed nets only) reported 1.5 million violations on r10 and was stopped. Its cause is not known, and the ECO routes the whole block again (47 minutes, 40.6 GB at 8 threads in r12). That reroute moved setup by -26.5 ps in r12, which the Vt-swap stage took back.
-- Cell count is about twice the estimate of 50,000 (I5, corrected in the specification). Input rate while an LDPC drain streams is 520 per mille (I4, bench `harq` in r12's sign-off run). STATUS busy bits read 0 or 1 at random while a commit waits for a drain of its own context; the interface note states this and asks software to see PENDING low first. The hclk chain has 1,511 flops and the clk chains 1,039 to 1,048, against about 900 in the specification.
-- Repeated code found by the duplicates tool: `scripts/unit_sizes.tcl` repeats the libraries and cell lists of `flow/synth.tcl`, `flow/port_lift.tcl` repeats the clock-mean loop of `flow/port_skew.tcl`, and `flow/eco_vt.tcl` opens like `flow/eco.tcl` (loading the database and the constraints). `flow/check_pins.py` repeats part of `scripts/check_floorplan.py`.
+- Release 1.2 has no release run yet. Run r13, `make signoff` from a clean checkout of `5172a05` with an empty build folder, rebuilt release 1.1 through the detailed route (the databases equal r12's bit for bit through the clock tree, and the routed database's DEF equals r12's) and was then stopped to free the machine for the ECO trials.
+- The incremental ECO route (changed nets only, with the kept nets' guides removed) did not converge on r12's database: 732 violations after its first pass and 634 after its second, and DRT-1231 on the scan-enable pins of untouched flops. The ECO therefore routes every net again, 51,063 nets changed their wires in e1 against the plan's 40 (`signoff/pending`), and the route takes 52 minutes at 41.7 GB. Where the 732 violations lie is not known.
+- Two sign-off figures pass with little room: the worst port register (`uci_data[53]`) is 2.9 ps inside the 50 ps window at SS in r12 and 2.5 ps in e1, and clock-pin slew is 52.9 ps (r12) and 51.4 ps (e1) against 60 ps at TT.
+- The whole-block ECO route of release 1.1 moved setup by -26.5 ps in r12, which the Vt-swap stage took back. In e1 the route left setup at +1.4 ps before the swaps.
+- Cell count is about twice the estimate of 50,000 (I5, corrected in the specification). Input rate while an LDPC drain streams is 520 per mille (I4, bench `harq` in r12's sign-off run). In release 1.1 the STATUS busy bits read 0 or 1 at random while a commit waits for a drain of its own context (I7, changed in 1.2). The hclk chain has 1,511 flops and the clk chains 1,039 to 1,048, against about 900 in the specification.
+- Repeated code found by the duplicates tool: `scripts/unit_sizes.tcl` repeats the libraries and cell lists of `flow/synth.tcl`, `flow/port_lift.tcl` repeats the clock-mean loop of `flow/port_skew.tcl`, and `flow/eco_vt.tcl` opens like `flow/eco.tcl` (loading the database and the constraints). `flow/check_pins.py` repeats part of `scripts/check_floorplan.py`. The ECO's synthesis rule has the shape of the frozen one, `flow/eco_patch.tcl` legalises as `flow/eco.tcl` does, and `flow/eco_patch_route.tcl` handles DRT-1231 as `flow/eco_route.tcl` does. The frozen scripts stay as they are, so the shared parts are not factored out.
 - The scan-shift simulation has no delays and no capture cycle.
 
 ## Build and test
@@ -63,9 +71,12 @@ The test command is `make ci`. `.ci/run` calls it.
 
 | command | what it does |
 |---|---|
-| `make ci` | model checks, case check, four-state check, sign-off function checks with coverage, flow to placement, floorplan targets, SLVT share, scan shift, early sign-off |
+| `make ci` | model checks, case check, four-state check, the busy-bit test, sign-off function checks with coverage for release 1.1 and the ECO, flow to placement, floorplan targets, SLVT share, scan shift, early sign-off |
 | `make` | everything up to GDS and the hand-off views in `build/views` (about 3 hours at 8 threads, 41 GB at each detailed route; r12 took 2 hours 15 minutes from placement to the final database) |
-| `make signoff` | the same, then the whole `signoff run` and the own checks on the final layout (`scripts/signoff.sh`) |
+| `make signoff` | release 1.1 and the ECO of 1.2 to GDS and their views, then `signoff run` and the own checks on both levels and the busy-bit test on the ECO netlist (`scripts/signoff.sh`; `LEVELS=eco` judges the ECO alone) |
+| `make eco-final` | the functional ECO on the release database, to GDS (`build/flow/results/asap7/kaunas_rcb/eco`) |
+| `make eco-sources`, `eco-edits`, `eco-incremental` | the patched copy in `build/eco/src`, the cones to copy, the incremental route of the changed nets |
+| `bash scripts/eco_bench.sh [NETLIST]` | the busy-bit test on the frozen and the patched RTL, and on a netlist |
 | `make xcheck` | four-state Icarus reset check |
 | `make place`, `cts`, `grt`, `route`, `eco`, `final` | the flow up to that stage into `build/flow` (`eco` includes the ECO route, the extraction and the Vt swaps) |
 | `make views-timing`, `views-latency` | timing models against flat timing at each corner, latency table on the RTL and the hand-off netlist |
@@ -82,7 +93,8 @@ The test command is `make ci`. `.ci/run` calls it.
 | `model/` | reference model |
 | `tests/` | case generator, model checks, generated cases in `tests/cases/`, the address-lane proof |
 | `flow/` | constraints, pin-order file, flow settings and Tcl stages |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `signoff/` | sign-off configurations of release 1.1 and the ECO, their shared settings, the locked limits and the pending list |
+| `eco/` | RTL and bench patches of release 1.2, and its design description |
 | `scripts/` | CI, `make signoff` and the own checks (floorplan, SLVT, scan shift, clock report, views, LEF pins, timing models, latency table, unit sizes) |
 | `doc/` | specification, interface, floorplan, integration notes, design review |
 | `runs/` | runs table and run records |
