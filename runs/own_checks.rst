@@ -72,6 +72,21 @@ Every check that the project writes was run once on an input that must fail. Sig
    * - ``flow/place.tcl``, its check that no chain starts or ends on a flop behind a clock gate, nor ends on a first synchroniser stage
      - a scratch copy of the stitching without the end selection, on r11's database before global placement (``3_2_place_iop.odb``)
      - ``scan chain 0 has the gated or synchroniser flop u_ahb_regs.g_word\[48\].g_stored.value\[0\]$_DFF_P_ at its 0``, the stage stops with an error
+   * - testbench, ``busy`` (the bench patch of release 1.2)
+     - the frozen RTL (every run of ``scripts/eco_bench.sh`` and of CI), and copies of the patched RTL with the bit set during the sweep only, during the stream only, with the two contexts' bits swapped, falling 40 cycles late and rising two cycles late
+     - ``STATUS sample 00000011 at hclk 218 (clk 546): PENDING alone expected while the commit waits for the drain of its context`` on the frozen RTL, and a failure naming the sample for each copy
+   * - ``scripts/eco_bench.sh``
+     - the patched RTL given as the frozen RTL (``FROZEN_RTL``), where the busy run must fail
+     - ``FAIL frozen RTL, +test=busy passes where the busy check must fail``, last line ``FAIL``, exit 1
+   * - ``tests/test_model.py``, the busy-bit check of release 1.2
+     - the model of release 1.1, which leaves the waiting context's busy bit out of the STATUS mask
+     - ``14 passed, 1 failed``
+   * - ``flow/eco_cones.py``
+     - the frozen netlist against itself
+     - ``the netlists have the same function at every endpoint: nothing to patch``, exit 1
+   * - ``flow/eco_patch_route.tcl``, its check of the route
+     - r12's patched database, trials t3 to t5 (Functional ECO of release 1.2)
+     - ``ECO: DRT-1231, 1 more nets for the next attempt``, the stage stops with an error
    * - ``tests/test_model.py``
      - the model with the RV order (0, 2, 1, 3)
      - two checks failed, exit 1
@@ -90,3 +105,5 @@ Commit ``47b0d7d`` (synthesis without state-machine recoding, the new ECO steps 
 Commit ``8fa09f5`` (the record of run r11 and release 1.0) ran CI in a fresh clone with an empty build folder and an empty HOME in 13 minutes and ended ``15 passed, 0 failed``.
 
 Commit ``afe657a`` (the record of run r12 and release 1.1) ran CI in a fresh clone with an empty build folder and an empty HOME in 14 minutes and ended ``15 passed, 0 failed``.
+
+Commit ``0e7f6b4`` (the record of the functional ECO of release 1.2) ran CI in a fresh clone with an empty build folder and an empty HOME in 19 minutes and ended ``17 passed, 0 failed``. The two new items are the busy-bit test, which must fail on the frozen RTL and pass with every run on the patched RTL, and sign-off's design, bench, coverage and mutants on the patched RTL.
