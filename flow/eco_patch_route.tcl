@@ -42,7 +42,12 @@ remove_fillers
 # million violations that way. Nets that keep their wires therefore lose
 # their guides, and the route stops after the first three passes, in which
 # such nets are never ripped up.
+# A kept clock net also loses its non-default rule for the route. Read back
+# into a new session, its wires are checked against the rule's double
+# spacing, which gave most of 732 violations on r12's database, none of them
+# in sign-off's DRC. Without the rule 10 were left after two passes.
 set kept 0
+set rules [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   if {[dict exists $changed [$net getName]]} {
@@ -54,9 +59,15 @@ foreach net [$block getNets] {
   foreach guide [$net getGuides] {
     odb::dbGuide_destroy $guide
   }
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    dict set rules [$net getName] $rule
+    $net setNonDefaultRule NULL
+  }
   incr kept
 }
-puts "ECO route: [dict size $changed] nets to route, $kept keep their wires"
+puts "ECO route: [dict size $changed] nets to route, $kept keep their wires,\
+  [dict size $rules] of them without their non-default rule for the route"
 
 # DETAILED ROUTE
 # A kept net beside a violation, or with a pin that the router finds no
@@ -121,6 +132,10 @@ if {[string length [string trim $violations]]} {
 }
 if {![design_is_routed]} {
   error "ECO: the design has unrouted nets"
+}
+
+foreach {name rule} $rules {
+  [$block findNet $name] setNonDefaultRule $rule
 }
 
 # FILLERS AND SUPPLIES

@@ -80,7 +80,24 @@ Run r10's incremental ECO route reported 1,533,931 violations at 30% of its firs
      - as t4, with every filler removed for the route
      - the same DRT-1231 in the first attempt; with its net routed anew, 732 violations after the first pass, 634 after the second, then DRT-1231 on ``u_store.u_queue.entry_lane\[0\]\[155\]$_DFFE_PP_/SE``; stopped
 
-The incremental route takes as much memory as a whole one (41 GB), and each pass about as long, because every worker of the die loads and checks the kept wires. We did not find where its 732 violations lie: the router writes its report only at the end, and no trial reached it. The next step is to write the report after every pass (``-drc_report_iter_step 1``). ``make eco-incremental`` keeps the route for that work. The ECO therefore routes with the release ECO's stages, which remove every signal wire and route the whole block along its guides, then extract and swap Vt flavours.
+The incremental route takes as much memory as a whole one (41 GB), and each pass about as long, because every worker of the die loads and checks the kept wires. The router writes its violation report only at the end, and no trial of the stage reached it. The ECO therefore routes with the release ECO's stages, which remove every signal wire and route the whole block along its guides, then extract and swap Vt flavours. ``make eco-incremental`` keeps the incremental route.
+
+After trial e1, two scratch sessions (not project scripts) ran the router's first two passes on t5's start and wrote the report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - violations after pass 1 and pass 2
+     - what they are
+   * - as t5, with the scan-enable net ``net21996`` routed anew
+     - 732 and 634
+     - 625 metal spacings on M1 and M2, 411 of them naming a clock net with the tree's non-default rule (double spacing) and most of the rest between ``VDD`` or ``VSS`` and a clock-gate output. 7 shorts are real: the new flops sit under M2 wires of kept nets (``net22904``, ``_014589_``, ``net18165``), and two changed nets cross kept ones.
+   * - the same, with the non-default rule taken off the 195 kept nets that had one
+     - 108 and 10
+     - 7 shorts, the same as above, 1 spacing between the rerouted scan-enable net and ``VSS`` on M3, and 2 rechecks
+
+Read back into a new session, the kept clock wires are checked against their rule's double spacing, and most of the 732 violations are such spacings. Sign-off's DRC passes on the same wires, so they are not errors of the layout. Why the first route left them is not known (tapering at the pins is a likely reason). ``flow/eco_patch_route.tcl`` now takes the rule off the kept nets for the route and puts it back before it writes the database. Its retry routes the nets that a violation names, so the seven nets of the shorts would go into a second attempt. That stage has not been run since, so the incremental route stays open.
 
 Trial e1 on release 1.1's database
 ----------------------------------

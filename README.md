@@ -56,7 +56,7 @@ Closed:
 
 Open:
 - Release 1.2 has no release run yet. Run r13, `make signoff` from a clean checkout of `5172a05` with an empty build folder, rebuilt release 1.1 through the detailed route (the databases equal r12's bit for bit through the clock tree, and the routed database's DEF equals r12's) and was then stopped to free the machine for the ECO trials.
-- The incremental ECO route (changed nets only, with the kept nets' guides removed) did not converge on r12's database: 732 violations after its first pass and 634 after its second, and DRT-1231 on the scan-enable pins of untouched flops. The ECO therefore routes every net again, 51,063 nets changed their wires in e1 against the plan's 40 (`signoff/pending`), and the route takes 52 minutes at 41.7 GB. Where the 732 violations lie is not known.
+- The incremental ECO route (changed nets only, with the kept nets' guides removed) did not converge on r12's database: 732 violations after its first pass and 634 after its second, and DRT-1231 on the scan-enable pins of untouched flops. The ECO therefore routes every net again, 51,063 nets changed their wires in e1 against the plan's 40 (`signoff/pending`), and the route takes 52 minutes at 41.7 GB. A scratch session showed most violations to be the kept clock nets' double spacing, which sign-off's DRC does not find: without that rule 10 were left after two passes, 7 of them shorts between kept wires and the new cells or nets. The route stage now drops the rule for kept nets, untested in the stage itself.
 - Two sign-off figures pass with little room: the worst port register (`uci_data[53]`) is 2.9 ps inside the 50 ps window at SS in r12 and 2.5 ps in e1, and clock-pin slew is 52.9 ps (r12) and 51.4 ps (e1) against 60 ps at TT.
 - The whole-block ECO route of release 1.1 moved setup by -26.5 ps in r12, which the Vt-swap stage took back. In e1 the route left setup at +1.4 ps before the swaps.
 - Cell count is about twice the estimate of 50,000 (I5, corrected in the specification). Input rate while an LDPC drain streams is 520 per mille (I4, bench `harq` in r12's sign-off run). In release 1.1 the STATUS busy bits read 0 or 1 at random while a commit waits for a drain of its own context (I7, changed in 1.2). The hclk chain has 1,511 flops and the clk chains 1,039 to 1,048, against about 900 in the specification.
