@@ -52,7 +52,7 @@ Closed:
 - Release 1.2's change: interface note and model settled, the RTL and bench patches in `eco/`, and the run `busy`, which samples STATUS at every `hclk` edge. It fails on the frozen RTL and passes with the other twelve runs on the patched RTL (`scripts/eco_bench.sh`). Sign-off's bench, coverage and mutants pass on the patched RTL.
 - The functional ECO flow (`make eco-final`): synthesis of the patched copy, the changed cones found on generic netlists of both RTL versions (`flow/eco_cones.py`), their copy into the release database with dead gates removed, only the new cells placed (`flow/eco_patch.tcl`), then the release ECO's route, extraction and Vt swaps. Trial e1 on r12's database: 2 flops and 6 gates added, 1 inverter removed, setup +7.4 ps, hold +7.6 ps, worst port register 47.5 ps from the mean at SS, clock-pin slew 51.4 ps.
 - The cause of r10's failed incremental route: the router laid track assignment over the guides of all 116,900 nets that kept their wires, and could not rip either copy up in its incremental passes (Functional ECO of release 1.2, in the run records).
-- `make signoff` builds release 1.1 and the ECO and signs off both levels. CI (`make ci`) also runs the busy-bit test and the ECO's bench, coverage and mutants. Commit `0e7f6b4` ran CI in a fresh clone with an empty build folder and an empty HOME: 17 passed, 0 failed, 19 minutes.
+- `make signoff` builds release 1.1 and the ECO and signs off both levels. CI (`make ci`) also runs the busy-bit test and the ECO's bench, coverage and mutants. Commits `0e7f6b4` and `304b721` ran CI in a fresh clone with an empty build folder and an empty HOME: 17 passed, 0 failed, in 19 and 16 minutes. The commit after them changes only this line.
 
 Open:
 - Release 1.2 has no release run yet. Run r13, `make signoff` from a clean checkout of `5172a05` with an empty build folder, rebuilt release 1.1 through the detailed route (the databases equal r12's bit for bit through the clock tree, and the routed database's DEF equals r12's) and was then stopped to free the machine for the ECO trials.
