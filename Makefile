@@ -35,7 +35,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(abspath $(BUILD)) \
   DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: eco-sources eco-edits eco-final eco-incremental all synth floorplan place cts grt route eco final place-report picture picture-final check-pins clock-report clean ci xcheck signoff
+.PHONY: eco-sources eco-edits eco-final all synth floorplan place cts grt route eco final place-report picture picture-final check-pins clock-report clean ci xcheck signoff
 
 all: views
 
@@ -257,34 +257,32 @@ $(ECO_RESULTS)/5_4_eco.odb: $(ECO_RESULTS)/0_start.odb $(ECO_BUILD)/edits.tcl \
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=5_4_eco_patch \
 	  ECO_EDITS=$(abspath $(ECO_BUILD)/edits.tcl)
 
-# ROUTE, EXTRACTION AND VT SWAPS
-# The release ECO's stages, run on the patched database. The route takes
-# every signal net again along its guides, because the incremental route
-# below did not converge on the release database (Functional ECO of
-# release 1.2, in the run records).
-$(ECO_RESULTS)/5_5_rerouted.odb: $(ECO_RESULTS)/5_4_eco.odb $(call stamp,flow/eco_route.tcl)
+# ROUTE
+# Only the nets whose pins changed are routed, beside the kept wires
+# (flow/eco_patch_route.tcl). An attempt that stops on a pin without an
+# access point (DRT-1231) or ends with violations names nets, which the next
+# attempt routes too, at most five times. Should all five fail, the release
+# ECO's route takes every signal net again along its guides; the goal of
+# nets rerouted then fails in sign-off, and the log says so.
+ECO_ROUTE_ATTEMPTS = 1 2 3 4 5
+$(ECO_RESULTS)/5_5_rerouted.odb: $(ECO_RESULTS)/5_4_eco.odb \
+  $(call stamp,flow/eco_patch_route.tcl flow/eco_route.tcl)
+	rm -f $(ECO_RESULTS)/5_5_rerouted_nets.txt
+	for attempt in $(ECO_ROUTE_ATTEMPTS); do \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch_route.tcl \
+	    RUN_LOG_NAME_STEM=5_4_eco_route_$$attempt ECO_FROM=5_4_eco ECO_TO=5_5_rerouted && exit 0; \
+	done; \
+	echo "ECO: the incremental route failed $(words $(ECO_ROUTE_ATTEMPTS)) times; every signal net is routed again"; \
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
 
+# EXTRACTION AND VT SWAPS
+# The release ECO's stages, run on the routed ECO.
 $(ECO_RESULTS)/5_5_rerouted.spef: $(ECO_RESULTS)/5_5_rerouted.odb $(call stamp,flow/eco_extract.tcl)
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract
 
 $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_5_rerouted.odb $(ECO_RESULTS)/5_5_rerouted.spef \
   $(call stamp,flow/eco_vt.tcl)
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt
-
-# INCREMENTAL ROUTE
-# Only the nets whose pins changed, with the kept nets' guides removed
-# (flow/eco_patch_route.tcl). Each attempt routes again with the nets that
-# a pin without access (DRT-1231) or a violation named, at most three times.
-# Not part of eco-final: on run r12's database it left over 600 violations.
-$(ECO_RESULTS)/2_routed.odb: $(ECO_RESULTS)/5_4_eco.odb $(call stamp,flow/eco_patch_route.tcl)
-	rm -f $(ECO_RESULTS)/2_routed_nets.txt
-	for attempt in 1 2 3; do \
-	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch_route.tcl RUN_LOG_NAME_STEM=eco_2_routed_$$attempt \
-	    ECO_FROM=5_4_eco ECO_TO=2_routed && exit 0; \
-	done; exit 1
-
-eco-incremental: $(ECO_RESULTS)/2_routed.odb
 
 # FINAL: FILL, REPORT AND GDS OF THE ECO
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb $(call stamp,flow/final_pre.tcl)
@@ -294,8 +292,6 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 	$(ECO_ORFS) do-gds
 
 eco-final: $(ECO_RESULTS)/6_final.gds
-
-eco-patch: $(ECO_RESULTS)/2_routed.odb
 
 # FOUR-STATE RESET CHECK
 xcheck:

@@ -40,8 +40,10 @@ remove_fillers
 # The router lays track assignment over every net that has guides, also over
 # nets that keep their wires, and the ECO route of run r10 drowned in 1.5
 # million violations that way. Nets that keep their wires therefore lose
-# their guides, and the route stops after the first three passes, in which
-# such nets are never ripped up.
+# their guides. In the router's first three passes (its incremental mode)
+# such nets are never ripped up. From the fourth pass on it repairs the
+# violations that are left as in any route, and may then rip up a kept net
+# beside one; it stops once none is left, or after the eleventh pass.
 # A kept clock net also loses its non-default rule for the route. Read back
 # into a new session, its wires are checked against the rule's double
 # spacing, which gave most of 732 violations on r12's database, none of them
@@ -90,7 +92,7 @@ proc next_attempt {names} {
 
 set report $::env(REPORTS_DIR)/eco_${to}_drc.rpt
 file delete $report
-if {[catch {detailed_route -droute_end_iter 2 -output_drc $report -verbose 1} message]} {
+if {[catch {detailed_route -droute_end_iter 10 -output_drc $report -verbose 1} message]} {
   if {![string match *DRT-1231* $message]} {
     error "ECO: detailed route failed: $message"
   }
