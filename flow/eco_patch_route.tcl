@@ -48,8 +48,38 @@ remove_fillers
 # into a new session, its wires are checked against the rule's double
 # spacing, which gave most of 732 violations on r12's database, none of them
 # in sign-off's DRC. Without the rule 10 were left after two passes.
+# The router writes every wire back, and a kept clock net's wires would then
+# lose their rule (TAPER in the DEF): in trial t7, 193 clock nets whose
+# shapes had not changed. Each such net's wires are therefore copied aside
+# before the route and put back after it, unless the route changed them.
+proc shapes {wire} {
+  # the wire's shapes, sorted: each segment's layer and box, each via's name
+  # and box. The route may encode unchanged shapes in other paths.
+  set items {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $item]} {
+      set shape [$item cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set name [$via getName]
+      } else {
+        set name [[$shape getTechLayer] getName]
+      }
+      lappend items [list $name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return [lsort $items]
+}
 set kept 0
 set rules [dict create]
+set saved [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   if {[dict exists $changed [$net getName]]} {
@@ -64,6 +94,11 @@ foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
   if {$rule ne "NULL"} {
     dict set rules [$net getName] $rule
+    if {[$net getWire] ne "NULL"} {
+      set copy [odb::dbWire_create $block 0]
+      $copy append [$net getWire]
+      dict set saved [$net getName] $copy
+    }
     $net setNonDefaultRule NULL
   }
   incr kept
@@ -136,8 +171,31 @@ if {![design_is_routed]} {
   error "ECO: the design has unrouted nets"
 }
 
+# RULES AND WIRES OF THE KEPT CLOCK NETS
+set restored 0
+set rerouted {}
 foreach {name rule} $rules {
-  [$block findNet $name] setNonDefaultRule $rule
+  set net [$block findNet $name]
+  $net setNonDefaultRule $rule
+  if {![dict exists $saved $name]} continue
+  set copy [dict get $saved $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL" && [shapes $wire] eq [shapes $copy]} {
+    odb::dbWire_destroy $wire
+    [odb::dbWire_create $net 0] append $copy
+    if {[shapes [$net getWire]] ne [shapes $copy]} {
+      error "ECO: the wires of $name were not put back"
+    }
+    incr restored
+  } else {
+    lappend rerouted $name
+  }
+  odb::dbWire_destroy $copy
+}
+puts "ECO route: [dict size $rules] kept clock nets have their rule again, $restored\
+  their wires as before, [llength $rerouted] new wires from the route: $rerouted"
+if {$restored + [llength $rerouted] != [dict size $saved]} {
+  error "ECO: $restored restored and [llength $rerouted] rerouted of [dict size $saved] saved wires"
 }
 
 # FILLERS AND SUPPLIES
