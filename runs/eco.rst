@@ -80,7 +80,7 @@ Run r10's incremental ECO route reported 1,533,931 violations at 30% of its firs
      - as t4, with every filler removed for the route
      - the same DRT-1231 in the first attempt; with its net routed anew, 732 violations after the first pass, 634 after the second, then DRT-1231 on ``u_store.u_queue.entry_lane\[0\]\[155\]$_DFFE_PP_/SE``; stopped
 
-The incremental route takes as much memory as a whole one (41 GB), and each pass about as long, because every worker of the die loads and checks the kept wires. The router writes its violation report only at the end, and no trial of the stage reached it. The ECO therefore routes with the release ECO's stages, which remove every signal wire and route the whole block along its guides, then extract and swap Vt flavours. ``make eco-incremental`` keeps the incremental route.
+The incremental route takes as much memory as a whole one (41 GB), and its first pass about as long, because every worker of the die loads and checks the kept wires. The router writes its violation report only at the end, and none of these trials reached it. Trial e1 below therefore routed the whole block again with the release ECO's stages.
 
 After trial e1, two scratch sessions (not project scripts) ran the router's first two passes on t5's start and wrote the report:
 
@@ -97,7 +97,37 @@ After trial e1, two scratch sessions (not project scripts) ran the router's firs
      - 108 and 10
      - 7 shorts, the same as above, 1 spacing between the rerouted scan-enable net and ``VSS`` on M3, and 2 rechecks
 
-Read back into a new session, the kept clock wires are checked against their rule's double spacing, and most of the 732 violations are such spacings. Sign-off's DRC passes on the same wires, so they are not errors of the layout. Why the first route left them is not known (tapering at the pins is a likely reason). ``flow/eco_patch_route.tcl`` now takes the rule off the kept nets for the route and puts it back before it writes the database. Its retry routes the nets that a violation names, so the seven nets of the shorts would go into a second attempt. That stage has not been run since, so the incremental route stays open.
+Read back into a new session, the kept clock wires are checked against their rule's double spacing, and most of the 732 violations are such spacings. Sign-off's DRC passes on the same wires, so they are not errors of the layout. Why the first route left them is not known (tapering at the pins is a likely reason). ``flow/eco_patch_route.tcl`` therefore takes the rule off the kept nets for the route, and an attempt that ends with violations names their nets for the next attempt, which routes them too.
+
+Trials t6 and t7 ran the stage on r12's patched database, as e1's patch had left it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - setting
+     - result
+   * - t6, attempt 1
+     - the 16 changed nets; kept nets without guides and without their non-default rule; three passes
+     - DRT-1231 on a pin of ``net21996`` (a scan enable) in 7 minutes
+   * - t6, attempt 2
+     - with ``net21996``
+     - 108, 10 and 9 violations after the three passes; 6 kept nets named (``_007726_``, ``_001345_``, ``clknet_leaf_42_u_core_ctrl.cfg_clk``, ``net22904``, ``_014589_``, ``net18165``); 16 minutes
+   * - t6, attempt 3
+     - 23 nets
+     - 148, 6 and 4 violations (one each of cut spacing, end of line, metal spacing and end-of-line keep-out on M3 and V3), all between nets that the attempt routed or a supply, so no new net to name; we stopped the fourth attempt, which would have repeated it
+   * - t7
+     - as t6's attempt 3, with the router's later passes allowed (at most eleven)
+     - 148, 6 and 4 violations, then 0 after the fourth pass; 16 minutes, 39.5 GB peak
+   * - check of t7
+     - ``signoff run --only frozen`` on t7's database, from a scratch configuration that differs from ``signoff/kaunas_rcb_eco.toml`` only in the database
+     - frozen passed, figures ``cells_added=8 cells_removed=1 cells_moved=2 nets_rerouted=217``
+
+The router stops its first three passes in an incremental mode that never rips up a net that keeps its wire. From the fourth pass on it repairs what is left as in any route and may rip up a kept net beside a violation, so the stage now allows the router's later passes, and it stops once none is left. In t7 the fourth pass cleared the last 4.
+
+Of the 217 nets that t7 rerouted by sign-off's count, 24 have other shapes in the DEF: the 16 of the patch, the 7 that the attempts named, and ``u_ahb_regs.u_sync_busy0.d``, the output net of the removed inverter, which the patch removed with it. The other 193 are kept clock nets whose shapes are the same as in release 1.1, segment for segment, but whose wires the router wrote back as default-rule wires (``TAPER`` in the DEF), because it routed with their rule taken off. The stage now copies the wires of every such net aside before the route and puts them back afterwards wherever the route left the shapes as they were (compared as sorted lists of layer, via and box). With the router stubbed out, a scratch run of the stage put all 195 back, and sign-off's frozen check on its database counted 16 rerouted nets, those of the patch, which had no wires in that run.
+
+``make eco-final`` now routes the ECO with this stage, at most five attempts, and falls back to the release ECO's whole-block route only if all five fail, which the log then says and the goal of rerouted nets shows.
 
 Trial e1 on release 1.1's database
 ----------------------------------
