@@ -204,6 +204,10 @@ $(ECO_SRC)/applied: $(call stamp,$(ECO_COPIED) $(ECO_PATCHES))
 
 eco-sources: $(ECO_SRC)/applied
 
+# The patched files exist only once the copy is made, so their stamps wait
+# for it. In a clean build they had no rule before it (release run r13).
+$(call stamp,$(addprefix $(ECO_SRC)/,$(ECO_COPIED))): $(ECO_SRC)/applied
+
 ECO_RTL     = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_RESULTS = $(BUILD)/results/asap7/kaunas_rcb/eco
 ECO_ORFS    = $(ORFS) FLOW_VARIANT=eco
