@@ -166,3 +166,23 @@ Every run that decided something, newest last. Placement runs take their timing 
      - 0 router violations after the whole-block route
      - 16,379 cell area in sign-off, 117,113 final cells
      - :doc:`eco`
+   * - ECO t6
+     - ``d9f0fbc`` (incremental route with the kept nets' rule taken off, three passes) on r12's patched database
+     - detailed route, three attempts, then stopped
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - DRT-1231, then 9 violations, then 4 that named no new net
+     - not recorded
+     - :doc:`eco`
+   * - ECO t7
+     - ``b228400`` (as t6, with the router's later passes) on r12's patched database
+     - detailed route of 23 nets, no extraction
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 violations after the fourth pass; 217 nets rerouted by sign-off's frozen count, 24 with other shapes
+     - not recorded
+     - :doc:`eco`

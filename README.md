@@ -74,8 +74,8 @@ The test command is `make ci`. `.ci/run` calls it.
 | `make ci` | model checks, case check, four-state check, the busy-bit test, sign-off function checks with coverage for release 1.1 and the ECO, flow to placement, floorplan targets, SLVT share, scan shift, early sign-off |
 | `make` | everything up to GDS and the hand-off views in `build/views` (about 3 hours at 8 threads, 41 GB at each detailed route; r12 took 2 hours 15 minutes from placement to the final database) |
 | `make signoff` | release 1.1 and the ECO of 1.2 to GDS and their views, then `signoff run` and the own checks on both levels and the busy-bit test on the ECO netlist (`scripts/signoff.sh`; `LEVELS=eco` judges the ECO alone) |
-| `make eco-final` | the functional ECO on the release database, to GDS (`build/flow/results/asap7/kaunas_rcb/eco`) |
-| `make eco-sources`, `eco-edits`, `eco-incremental` | the patched copy in `build/eco/src`, the cones to copy, the incremental route of the changed nets |
+| `make eco-final` | the functional ECO on the release database, with the incremental route of the changed nets, to GDS (`build/flow/results/asap7/kaunas_rcb/eco`) |
+| `make eco-sources`, `eco-edits` | the patched copy in `build/eco/src`, the cones to copy |
 | `bash scripts/eco_bench.sh [NETLIST]` | the busy-bit test on the frozen and the patched RTL, and on a netlist |
 | `make xcheck` | four-state Icarus reset check |
 | `make place`, `cts`, `grt`, `route`, `eco`, `final` | the flow up to that stage into `build/flow` (`eco` includes the ECO route, the extraction and the Vt swaps) |
