@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Kaunas-RCB is one flat ASAP7 block, ``kaunas_rcb``, with two clocks, two resets, four interfaces and sixteen scan chains. This note lists what chip integration needs beyond the interface note. Layout figures are from run r12, the release run of 1.1, which ``make signoff`` built in a fresh clone from r11's synthesis and floorplan (Closure, in the run records), and each names the command that gave it. The views of r12 carry commit ``5eca4b6``. Sign-off of r12 ended ``SIGNOFF PASS`` with 28 checks passed, so the block is signed off. Release 1.2, which changes the STATUS busy bits by an ECO on r12's database, is not released yet. Its figures are in the release note, and the figures here stay those of release 1.1 until its release run.
+Kaunas-RCB is one flat ASAP7 block, ``kaunas_rcb``, with two clocks, two resets, four interfaces and sixteen scan chains. This note lists what chip integration needs beyond the interface note. Layout figures are from run r12, the release run of 1.1, which ``make signoff`` built in a fresh clone from r11's synthesis and floorplan (Closure, in the run records), and each names the command that gave it. The views of r12 carry commit ``5eca4b6``. Sign-off of r12 ended ``SIGNOFF PASS`` with 28 checks passed, so the block is signed off. Release 1.2 changes the STATUS busy bits by an ECO on release 1.1's database and is signed off from run r13, whose rebuild of release 1.1 gave r12's figures again. Its ports, pins, outline, clock insertion and timing budgets are those of release 1.1. What differs for integration is in the release note (Release 1.2): hold +6.6 ps at FF, the worst ``clk`` port register 47.0 ps from the mean at SS, and two more flops in scan chain 10. The other figures here are release 1.1's; of r13's ECO only the sign-off figures in the release note were compared with them.
 
 Placement and pins
 ------------------
@@ -282,9 +282,13 @@ Each chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Chain 0 holds the 1,51
      - ``clk``
      - 1,039
      - inverted
-   * - 9 and 10
+   * - 9
      - ``clk``
      - 1,044
+     - not inverted
+   * - 10
+     - ``clk``
+     - 1,044 in release 1.1, 1,046 in release 1.2
      - not inverted
    * - 11
      - ``clk``

@@ -4,26 +4,70 @@ Releases
 Release 1.2
 -----------
 
-Release 1.2 is release 1.1 with one change of behaviour, made as an ECO on release 1.1's routed database: the STATUS busy bits of a context hold one value while a commit waits for a drain of that context (interface note, STATUS; design review I7). Ports, registers other than STATUS and every timing budget are unchanged. It is **not released yet**. Its release run, ``make signoff`` from a clean checkout with an empty build folder, has not been completed (see Status of 1.2 below).
+Release 1.2 is release 1.1 with one change of behaviour, made as an ECO on release 1.1's routed database: the STATUS busy bits of a context hold one value while a commit waits for a drain of that context (interface note, STATUS; design review I7). Ports, registers other than STATUS and every timing budget are unchanged. Release 1.2 is signed off; the views come from run r13 (Functional ECO of release 1.2, in the run records), made by ``make signoff`` in a fresh clone.
 
-Plan of the change
-~~~~~~~~~~~~~~~~~~
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - version
+     - 1.2 (``VERSION``, copied into the views with the commit they were built from)
+   * - build inputs
+     - commit ``1d59c01``; the commits that record the release change only records and documents
+   * - layout run
+     - r13, which rebuilt release 1.1 from empty build folders and then made the ECO
+   * - sign-off verdict, ECO
+     - ``SIGNOFF PASS``, signed off: 29 checks pass (``signoff/kaunas_rcb_eco.toml``)
+   * - sign-off verdict, release 1.1 rebuilt
+     - ``SIGNOFF PASS``: 28 checks pass, with r12's figures (``signoff/kaunas_rcb.toml``)
+
+What changed
+~~~~~~~~~~~~
 
 * RTL: two registers (``status_busy``) set while the core sweeps or streams a taken commit of that context, in ``eco/status_busy.patch``. The drain keeps seeing the claim through ``ctx_busy``.
-* Netlist: two scan flops and the gates of their cones from the patched netlist (six on the release database), the gate that fed the synchronisers before removed, and the two context-busy flops renamed to their names in the patched netlist. Each new flop joins the scan chain of its nearest flop on ``clk``, so one chain grows by two.
-* Layout: only the new cells placed, every other cell locked, and the nets whose pins changed routed (16 on the release database). Timing, slew and hold repair with extracted parasitics at SS and FF follow, as in the release ECO.
-* Targets of the change, held by ``signoff/kaunas_rcb_eco.toml``: at most 12 cells added (8 of the patch and room for hold buffers) and at most 40 nets rerouted. Every limit of the specification stays as it is, and the ports, pins, pin order, outline and placement stay frozen.
+* Netlist: two scan flops and six gates of their cones from the patched netlist, the inverter that fed the synchroniser before removed, and the two context-busy flops renamed to their names in the patched netlist. Each new flop joins the scan chain of its nearest flop on ``clk``, so chain 10 grows from 1,044 to 1,046 flops.
+* Layout: only the new cells placed, with every other cell locked, and 24 nets routed again beside the kept wires: the 16 whose pins changed, 7 that the router's attempts named and the removed inverter's output. Seven cells changed Vt flavour for setup. No cell moved, other than the two status registers that took the context-busy registers' names.
+* The plan's targets, held by ``signoff/kaunas_rcb_eco.toml`` as goals: 8 cells added against at most 12, 24 nets rerouted against at most 40. Ports, pins, pin order, outline and placement are frozen and unchanged.
 
-Status of 1.2
-~~~~~~~~~~~~~
+Figures of 1.2
+~~~~~~~~~~~~~~
 
-The ECO stages ran as trial e1 on run r12's final database, which is release 1.1 (ECO, in the run records). Its sign-off run with ``--record`` ended ``SIGNOFF OPEN`` with 28 checks passing and the goals open, among them equiv and rtl against the patched netlist and RTL, gate-level simulation, setup (+7.4 ps at SS), hold (+7.6 ps at FF), clocks (worst port register 47.5 ps from the mean at SS against 50 ps, clock-pin slew 51.4 ps at TT against 60 ps), electrical, crossings, DRC, LVS, routing and IR drop. The scan chains shift through every flop, the two new ones included (chain 10 now has 1,046 flops), the busy-bit test passes on the ECO netlist, and every own check on the final layout passes. The patch added 2 flops and 6 gates and removed 1 inverter.
+From r13's sign-off runs. Release 1.1 has the same figures in r12 and r13.
 
-What keeps 1.2 from release:
+.. list-table::
+   :header-rows: 1
 
-* The incremental route of the 16 changed nets did not converge, so the ECO routes every signal net again, and 51,063 nets changed their wires against the plan's 40. The item stands in ``signoff/pending``.
-* The release run, ``make signoff`` from a clean checkout with an empty build folder, has not been completed. Run r13 rebuilt release 1.1 from a clean checkout through the detailed route, equal to r12, and was then stopped.
-* The hand-off views of 1.2 exist only from the trial's build.
+   * - figure
+     - release 1.1
+     - release 1.2
+     - limit
+   * - setup WNS at SS
+     - +9.4 ps
+     - +9.4 ps
+     - 0
+   * - hold WNS at FF
+     - +7.3 ps
+     - +6.6 ps
+     - 0
+   * - worst ``clk`` port register from the mean, SS (``uci_data[53]``)
+     - 47.1 ps
+     - 47.0 ps
+     - 50 ps
+   * - clock-pin slew at TT
+     - 52.9 ps
+     - 52.9 ps
+     - 60 ps
+   * - static IR drop, VDD
+     - 2.56%
+     - 2.56%
+     - 3%
+   * - power, workload at TT
+     - 167.4 mW
+     - 167.4 mW
+     - estimate
+
+The two figures with little room are as in release 1.1: the worst port register is 3.0 ps inside its window at SS, and clock-pin slew is 7.1 ps under its limit. The scan chains shift through every flop, the two new ones included, the busy-bit test passes on the hand-off netlist of 1.2 and fails on the frozen RTL, and every own check on the final layout passes.
 
 Release 1.1
 -----------

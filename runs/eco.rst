@@ -227,12 +227,151 @@ Own checks on e1
 Release run r13
 ---------------
 
-Run r13 is ``make signoff`` in a fresh clone of ``5172a05`` with an empty build folder and an empty stamp folder, started at the beginning of this work so that release 1.1 is rebuilt from the committed files alone. It ran synthesis, floorplan, placement, the tree, global and detailed routing in 1 hour 18 minutes. Its databases equal r12's bit for bit from synthesis through the clock tree. From global routing on the database files differ in a few thousand bytes, while the DEF written from r13's routed database equals r12's, and the detailed route went through the same violation counts (40,013, 7,702, 5,803, 257, 21 and 0). We then stopped r13 before the release ECO, because the incremental route trials needed the machine's memory (41 GB each). Its build folder keeps the routed database for the next release run.
+Run r13 is the release run of 1.2: ``make signoff SIGNOFF_ARGS=--record`` at 8 threads in a fresh clone, on a build folder and a stamp folder that only ``make signoff`` has written since they were empty. It ran in steps, and each step took up what the one before had built:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - what ran
+   * - ``5172a05``
+     - synthesis to detailed route of release 1.1, from empty folders (1 hour 18 minutes); stopped before the release ECO to free the machine for the route trials
+   * - ``b228400``, ``4bf91fe``
+     - the release ECO's repairs (``flow/eco.tcl``) at ``b228400``, then the start of its whole-block route; both runs were stopped by us within six minutes of their start, to take in the next change of the ECO's route stage
+   * - ``f8c57c5``
+     - the release ECO's whole-block route, extraction, Vt swaps, final stage, GDS and the 1.1 views, then the generic netlist of the frozen RTL; it stopped at the ECO's synthesis, because in an empty build the patched files had no rule before the copy was made (``sha1sum: build/eco/src/rtl/rcb_pkg.sv: No such file or directory``). Trial e1 had not shown this, as its build held the copy already.
+   * - ``1d59c01``
+     - everything that was left: the patched copy and its synthesis, the cones, the patch, the incremental route, extraction, Vt swaps, final stage and GDS of the ECO, the 1.2 views, both sign-off runs with ``--record`` and every own check on both levels
+
+From ``5172a05`` to ``1d59c01`` no input of release 1.1's flow stages, from synthesis to GDS, changed: the commits between them add the ECO's rules, stages, patches and sign-off configuration, give the views their release number from ``VIEWS_RELEASE``, move release 1.1's sign-off settings into a shared file, empty the pending list and add records. Stages are rebuilt by their inputs' content, so the results are those of a clean checkout of ``1d59c01``. The release ECO of 1.1 gave r12's figures again: 226 new cells and 462 rerouted nets, ``ECO before: setup -5.9 ps, hold 4.6 ps``, and the whole-block route went through the same violation counts as in r12 (39,910, 7,417, 5,603, 300, 12, 3, 3 and 0).
+
+The ECO in r13
+~~~~~~~~~~~~~~
+
+The patch gave the same edits as on r12's database (``5_4_eco_patch.log``)::
+
+    ECO: removed _110868_ (INVx1_ASAP7_75t_L)
+    ECO patch: 8 cells added, 1 removed, 2 renamed, 16 nets to route
+
+The incremental route took three attempts (``5_4_eco_route_1.log`` to ``_3``), 35 minutes in all, at 38.4 GB peak:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - nets routed
+     - result
+   * - 1
+     - the 16 of the patch
+     - ``[ERROR DRT-1231] Pin u_place.u_pos.s2_lane_index\[29\]$_DFF_P_/SE does not have access point``, on the scan-enable net ``net21996``, after 6 minutes
+   * - 2
+     - 17
+     - 108, 10, 9 and then 6 violations in every later pass to the eleventh; 6 kept nets named (15 minutes)
+   * - 3
+     - 23
+     - 148, 6, 4 and 0 violations; ``ECO route: 195 kept clock nets have their rule again, 195 their wires as before, 0 new wires from the route`` (15 minutes)
+
+The Vt-swap stage then took the one path under 2 ps, from the core's reset synchroniser to a clock gate in the placement unit, whose reset net the patch had extended to the new flops::
+
+    Vt swap before: setup -0.1 ps, hold 8.2 ps
+    Vt swap: 7 cells changed flavour (7 setup swaps, 0 hold swaps), none moved
+    Vt swap after: setup 4.7 ps, hold 8.2 ps
+
+No stage after the patch added a cell.
+
+Sign-off of r13
+~~~~~~~~~~~~~~~
+
+Both levels end ``SIGNOFF PASS``. From the start of the release ECO's route at ``f8c57c5`` to the end of the busy-bit test at ``1d59c01`` the run took 3 hours 6 minutes, 1 hour 54 minutes of it at ``1d59c01``. Release 1.1 (``signoff/kaunas_rcb.toml``, 18 minutes)::
+
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS kaunas_rcb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The ECO (``signoff/kaunas_rcb_eco.toml``, 16 minutes)::
+
+    PASS  frozen       6 of 6 items passed, 158 s
+    PASS  equiv        6 of 6 items passed, 196 s
+    PASS  rtl          6 of 6 items passed, 336 s
+    PASS  slack        36 of 36 items passed, 376 s
+    PASS  clocks       16 of 16 items passed, 661 s
+    PASS  routing      6 of 6 items passed, 972 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS kaunas_rcb_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen figures are 8 cells added, 1 removed, 7 resized (the Vt swaps), 2 moved (the status registers under the names that the context-busy registers had) and 24 nets rerouted: the 16 of the patch, the 7 that the route's attempts named, and the removed inverter's output net. Both runs wrote their figures to ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (r13, as r12)
+     - ECO (r13)
+     - limit
+   * - setup WNS at SS
+     - +9.4 ps
+     - +9.4 ps
+     - 0
+   * - hold WNS at FF
+     - +7.3 ps
+     - +6.6 ps (``in_llr[124]`` to its lane register)
+     - 0
+   * - worst ``clk`` port register from the mean, SS
+     - 47.1 ps (``uci_data[53]``)
+     - 47.0 ps (``uci_data[53]``)
+     - 50 ps
+   * - the same at TT and FF
+     - 31.1 and 21.9 ps
+     - 31.1 and 21.9 ps
+     - 50 ps
+   * - worst ``hclk`` port register, SS
+     - 21.0 ps
+     - 21.0 ps
+     - 125 ps
+   * - clock-pin slew at TT
+     - 52.9 ps
+     - 52.9 ps
+     - 60 ps
+   * - static IR drop, VDD and VSS
+     - 2.56% and 2.47%
+     - 2.56% and 2.47%
+     - 3%
+   * - power, workload at TT
+     - 167.4 mW
+     - 167.4 mW
+     - estimate
+   * - cells added, removed, resized
+     - 
+     - 8, 1, 7
+     - 12 added
+   * - nets rerouted
+     - 
+     - 24
+     - 40
+
+Neither review figure moves past its release 1.1 value: the worst port register stays 3.0 ps inside its window at SS, and clock-pin slew is the same 52.9 ps.
+
+Own checks of r13
+~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran every own check on both final databases and their views, and all pass (``build/signoff-logs/base`` and ``eco``):
+
+* scan shift through every chain: 16 chains; on the ECO chain 10 has 1,046 flops (1,044 in release 1.1), its output still not inverted, and every other chain is as in release 1.1;
+* SLVT share: 1.36% of 117,106 cells (release 1.1) and of 117,113 (ECO);
+* pins in the pin-order file and the scan targets; the LEF abstract against the database and the pin order;
+* the clock report at every corner;
+* views present and readable: ``build/views-1.1`` with ``VERSION`` 1.1 (built at ``f8c57c5``) and ``build/views`` with ``VERSION`` 1.2 (built at ``1d59c01``);
+* timing models against flat timing at SS, TT and FF, worst output arc 1.68 ps (``ldpc_data[61]``) on both levels;
+* the latency table on the RTL and the hand-off netlists, and the four-state check on both RTL versions;
+* the busy-bit test (``scripts/eco_bench.sh``): fails on the frozen RTL, passes with every run on the patched RTL and on the ECO's hand-off netlist.
+
+.. figure:: img/eco_r13.png
+   :width: 100%
+
+   Run r13, final layout of the ECO (release 1.2), drawn by ``flow/picture.tcl`` with its wires.
 
 Not run
 -------
 
-* The release run of 1.2 (r13 beyond the detailed route), and so the sign-off of release 1.1's rebuild and of the ECO from the committed files alone.
-* The incremental route to its end: no trial reached the router's violation report.
-* Timing repair with new cells after the ECO route. The Vt-swap stage was enough on e1, and no stage of the ECO adds repair buffers after the route.
+* Timing repair with new cells after the ECO route. The Vt-swap stage was enough, and no stage of the ECO adds repair buffers after the route.
 * The scan capture cycle and the switching of ``scan_en``, as in release 1.1.
+* The whole-block fallback of the ECO's route stage ran in trial e1 only, not after five failed incremental attempts.

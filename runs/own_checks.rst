@@ -87,6 +87,12 @@ Every check that the project writes was run once on an input that must fail. Sig
    * - ``flow/eco_patch_route.tcl``, its check of the route
      - r12's patched database, trials t3 to t5 (Functional ECO of release 1.2)
      - ``ECO: DRT-1231, 1 more nets for the next attempt``, the stage stops with an error
+   * - ``flow/eco_patch_route.tcl``, its check that no violation is left
+     - r12's patched database, trial t6's third attempt
+     - ``ECO: violations after the route, 0 more nets for the next attempt``, the stage stops with an error
+   * - ``flow/eco_patch_route.tcl``, its check that a kept clock net's wires are put back
+     - a scratch copy of the stage, with the router stubbed out and the copy of the wires left out when they are put back, on r12's patched database
+     - ``ECO: the wires of clknet_0_u_ahb_regs.g_word\[53\].g_stored.u_gate.gclk were not put back``, the stage stops with an error
    * - ``tests/test_model.py``
      - the model with the RV order (0, 2, 1, 3)
      - two checks failed, exit 1

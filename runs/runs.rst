@@ -136,15 +136,15 @@ Every run that decided something, newest last. Placement runs take their timing 
      - 0 router violations, DRC clean on the sampled windows
      - 16,378 cell area in sign-off, 115,115 cells after synthesis
      - :doc:`closure`
-   * - full r13 (release run of 1.2, stopped)
-     - ``5172a05`` in a fresh clone with an empty build folder, by ``make signoff``
-     - detailed route of release 1.1, then stopped
-     - not timed
-     - not timed
-     - not timed
+   * - full r13 (release run of 1.2)
+     - ``5172a05`` in a fresh clone with an empty build folder, continued by ``make signoff`` up to ``1d59c01`` (steps in :doc:`eco`)
+     - release 1.1 and its ECO to GDS, views and full sign-off; the functional ECO to GDS, views and full sign-off; ``SIGNOFF PASS`` on both
+     - +9.4 (1.1) and +9.4 (1.2) (sign-off, extracted, propagated clocks)
      - 0
-     - 0 router violations after the detailed route (the same counts as r12)
-     - 115,135 cells after synthesis, as r12
+     - +7.3 (1.1) and +6.6 (1.2)
+     - 0
+     - 0 router violations; the ECO's incremental route 0 after three attempts, 24 nets rerouted
+     - 16,378 (1.1) and 16,379 (1.2) cell area in sign-off, 117,106 and 117,113 final cells
      - :doc:`eco`
    * - ECO t1 to t5
      - ``2bad26a`` to ``d211a5a`` (incremental route of the changed nets on r12's patched database)

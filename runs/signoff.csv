@@ -25,11 +25,11 @@ kaunas_rcb_eco,core_area_um2,43206.3
 kaunas_rcb_eco,die_area_um2,45071.1
 kaunas_rcb_eco,excepted_endpoints,2488
 kaunas_rcb_eco,exceptions,10
-kaunas_rcb_eco,hold_slack_ns,0.007609
+kaunas_rcb_eco,hold_slack_ns,0.006624
 kaunas_rcb_eco,max_delays_ns,13.5
 kaunas_rcb_eco,period_ns,1
-kaunas_rcb_eco,power_mw,167.375
-kaunas_rcb_eco,setup_slack_ns,0.007392
+kaunas_rcb_eco,power_mw,167.374
+kaunas_rcb_eco,setup_slack_ns,0.009406
 kaunas_rcb_eco,synth_cells,114480
 kaunas_rcb_eco,timed_endpoints,73554
-kaunas_rcb_eco,wire_length_um,801569
+kaunas_rcb_eco,wire_length_um,801862
