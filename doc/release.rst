@@ -21,6 +21,8 @@ Release 1.2 is release 1.1 with one change of behaviour, made as an ECO on relea
      - ``SIGNOFF PASS``, signed off: 29 checks pass (``signoff/kaunas_rcb_eco.toml``)
    * - sign-off verdict, release 1.1 rebuilt
      - ``SIGNOFF PASS``: 28 checks pass, with r12's figures (``signoff/kaunas_rcb.toml``)
+   * - release runs
+     - ``signoff run ... --release`` on r13's build: ``SIGNOFF PASS`` with 30 checks for the ECO (``signoff/kaunas_rcb_eco.toml``) and 29 for release 1.1 rebuilt (``signoff/kaunas_rcb.toml``)
 
 What changed
 ~~~~~~~~~~~~
@@ -33,7 +35,12 @@ What changed
 Figures of 1.2
 ~~~~~~~~~~~~~~
 
-From r13's sign-off runs. Release 1.1 has the same figures in r12 and r13.
+From r13's sign-off runs. Release 1.1 has the same figures in r12 and r13. ``signoff run signoff/kaunas_rcb_eco.toml --release`` on r13's build (16 minutes at 6 threads) applies the release bars, under which nothing may be open, and compares the figures with ``runs/signoff.csv``::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS kaunas_rcb_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The same for release 1.1 rebuilt (18 minutes at 8 threads) ended ``SIGNOFF PASS kaunas_rcb: 29 passed``, with ``record`` passing 19 of 19 items.
 
 .. list-table::
    :header-rows: 1

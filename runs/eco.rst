@@ -298,7 +298,7 @@ The ECO (``signoff/kaunas_rcb_eco.toml``, 16 minutes)::
     PASS  goals        8 of 8 items passed, 0 s
     SIGNOFF PASS kaunas_rcb_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The frozen figures are 8 cells added, 1 removed, 7 resized (the Vt swaps), 2 moved (the status registers under the names that the context-busy registers had) and 24 nets rerouted: the 16 of the patch, the 7 that the route's attempts named, and the removed inverter's output net. Both runs wrote their figures to ``runs/signoff.csv``.
+The frozen figures are 8 cells added, 1 removed, 7 resized (the Vt swaps), 2 moved (the status registers under the names that the context-busy registers had) and 24 nets rerouted: the 16 of the patch, the 7 that the route's attempts named, and the removed inverter's output net. Both runs wrote their figures to ``runs/signoff.csv``. ``signoff run --release`` on r13's build, which applies the release bars and compares the figures with that file, then ended ``SIGNOFF PASS`` for both levels: 30 checks for the ECO (16 minutes at 6 threads) and 29 for release 1.1 (18 minutes at 8 threads), ``record`` passing 19 of 19 items in each.
 
 .. list-table::
    :header-rows: 1

@@ -113,3 +113,5 @@ Commit ``8fa09f5`` (the record of run r11 and release 1.0) ran CI in a fresh clo
 Commit ``afe657a`` (the record of run r12 and release 1.1) ran CI in a fresh clone with an empty build folder and an empty HOME in 14 minutes and ended ``15 passed, 0 failed``.
 
 Commit ``0e7f6b4`` (the record of the functional ECO of release 1.2) ran CI in a fresh clone with an empty build folder and an empty HOME in 19 minutes and ended ``17 passed, 0 failed``. The two new items are the busy-bit test, which must fail on the frozen RTL and pass with every run on the patched RTL, and sign-off's design, bench, coverage and mutants on the patched RTL.
+
+Commit ``99c24e6`` (the incremental ECO route in ``make eco-final``, with the build inputs of release run r13) ran CI in a fresh clone with an empty build folder and an empty HOME in 13 minutes and ended ``17 passed, 0 failed``.
