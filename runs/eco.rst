@@ -243,7 +243,7 @@ Run r13 is the release run of 1.2: ``make signoff SIGNOFF_ARGS=--record`` at 8 t
    * - ``1d59c01``
      - everything that was left: the patched copy and its synthesis, the cones, the patch, the incremental route, extraction, Vt swaps, final stage and GDS of the ECO, the 1.2 views, both sign-off runs with ``--record`` and every own check on both levels
 
-From ``5172a05`` to ``1d59c01`` no input of release 1.1's flow stages, from synthesis to GDS, changed: the commits between them add the ECO's rules, stages, patches and sign-off configuration, give the views their release number from ``VIEWS_RELEASE``, move release 1.1's sign-off settings into a shared file, empty the pending list and add records. Stages are rebuilt by their inputs' content, so the results are those of a clean checkout of ``1d59c01``. The release ECO of 1.1 gave r12's figures again: 226 new cells and 462 rerouted nets, ``ECO before: setup -5.9 ps, hold 4.6 ps``, and the whole-block route went through the same violation counts as in r12 (39,910, 7,417, 5,603, 300, 12, 3, 3 and 0).
+From ``5172a05`` to ``1d59c01`` no input of release 1.1's flow stages, from synthesis to GDS, changed: the commits between them add the ECO's rules, stages, patches and sign-off configuration, give the views their release number from ``VIEWS_RELEASE``, move release 1.1's sign-off settings into a shared file, empty the pending list and add records. Stages are rebuilt by their inputs' content, so the results are those of a clean checkout of ``1d59c01``. The release ECO of 1.1 gave r12's figures again: 226 new cells and 462 rerouted nets, ``ECO before: setup -5.9 ps, hold 4.6 ps``, and the whole-block route went through the same violation counts as in r12 (39,910, 7,417, 5,603, 300, 12, 3, 3 and 0). Release 1.1's final DEF from r13 equals r12's byte for byte, and its GDS equals r12's record for record apart from the dates in the library and structure headers (compared by a scratch script, not a project check). The two ``6_final.odb`` files differ in 6,656 bytes, which we did not trace.
 
 The ECO in r13
 ~~~~~~~~~~~~~~

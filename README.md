@@ -47,7 +47,7 @@ Closed:
 - Four-state Icarus check: no control output unknown after reset.
 - Synthesis keeps every RTL register as its own flop under its RTL name and encoding. Sign-off's rtl check proves all 6 items on the final netlists of r12 and of both levels of r13.
 - The flow from RTL to GDS with the fixed outline, buffered scan ports, scan chains stitched by clock gate with every chain's ends on ungated flops, port-register skew steps after the tree and in the ECO, repair margins, and scripted stages on the routed database: the release ECO with its whole-block route (`flow/eco.tcl`, `flow/eco_route.tcl`), an extraction session (`flow/eco_extract.tcl`) and Vt swaps without new wires (`flow/eco_vt.tcl`).
-- Release 1.1: sign-off of r12 `SIGNOFF PASS` with 28 checks, and `--release` with 29. Release run r13 rebuilt it from empty build folders with the same figures and `SIGNOFF PASS`.
+- Release 1.1: sign-off of r12 `SIGNOFF PASS` with 28 checks, and `--release` with 29. Release run r13 rebuilt it from empty build folders with the same figures and `SIGNOFF PASS`; its final DEF equals r12's byte for byte, and its GDS equals r12's apart from the header dates.
 - Hand-off views (`make views`) with their own checks, all passing on r12 and on both levels of r13: LEF against the database and the pin order, timing models within tolerance of flat timing at SS, TT and FF (worst output arc 1.68 ps against 2.5 ps), latency table, views present and readable. Integration notes and release note in `doc/`.
 - Release 1.2's change: interface note and model settled, the RTL and bench patches in `eco/`, and the run `busy`, which samples STATUS at every `hclk` edge. It fails on the frozen RTL and passes with the other twelve runs on the patched RTL and on the ECO's hand-off netlist (`scripts/eco_bench.sh`). Sign-off's bench, coverage and mutants pass on the patched RTL.
 - The functional ECO flow (`make eco-final`): synthesis of the patched copy, the changed cones found on generic netlists of both RTL versions (`flow/eco_cones.py`), their copy into the release database with dead gates removed and only the new cells placed (`flow/eco_patch.tcl`), the incremental route of the changed nets beside the kept wires (`flow/eco_patch_route.tcl`), then the release ECO's extraction and Vt swaps.
