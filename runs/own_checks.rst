@@ -115,3 +115,5 @@ Commit ``afe657a`` (the record of run r12 and release 1.1) ran CI in a fresh clo
 Commit ``0e7f6b4`` (the record of the functional ECO of release 1.2) ran CI in a fresh clone with an empty build folder and an empty HOME in 19 minutes and ended ``17 passed, 0 failed``. The two new items are the busy-bit test, which must fail on the frozen RTL and pass with every run on the patched RTL, and sign-off's design, bench, coverage and mutants on the patched RTL.
 
 Commit ``99c24e6`` (the incremental ECO route in ``make eco-final``, with the build inputs of release run r13) ran CI in a fresh clone with an empty build folder and an empty HOME in 13 minutes and ended ``17 passed, 0 failed``.
+
+Commit ``11402da`` (the record of release run r13) ran CI the same way in 12 minutes and ended ``17 passed, 0 failed``. The commits after it change only records and documents.

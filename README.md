@@ -53,7 +53,7 @@ Closed:
 - The functional ECO flow (`make eco-final`): synthesis of the patched copy, the changed cones found on generic netlists of both RTL versions (`flow/eco_cones.py`), their copy into the release database with dead gates removed and only the new cells placed (`flow/eco_patch.tcl`), the incremental route of the changed nets beside the kept wires (`flow/eco_patch_route.tcl`), then the release ECO's extraction and Vt swaps.
 - The incremental route: r10's failure came from track assignment over the guides of all 116,900 kept nets; the kept clock nets' rule gave false spacing violations; the router's later passes clear the last few; and the kept clock nets get their own wires back after the route (Functional ECO of release 1.2, in the run records). In r13 it routed 24 nets in three attempts (35 minutes, 38.4 GB) with no violation.
 - Release 1.2: run r13's ECO ends `SIGNOFF PASS` with 29 checks, among them frozen (ports, pins, pin order, outline, placement), equiv and rtl against the patched design, slack, clocks and the goals (8 cells added, 24 nets rerouted). Every own check passes, the scan chains shift through the two new flops, and the views in `build/views` carry `VERSION` 1.2. The worst port register (47.0 ps at SS) and clock-pin slew (52.9 ps) stay at their release 1.1 values.
-- `make signoff` builds release 1.1 and the ECO and signs off both levels. `signoff run --release` on r13's build ends `SIGNOFF PASS` for both levels, with 30 checks (ECO) and 29 (release 1.1). CI (`make ci`) also runs the busy-bit test and the ECO's bench, coverage and mutants; commit `99c24e6` ran it in a fresh clone with an empty build folder and an empty HOME: 17 passed, 0 failed, in 13 minutes.
+- `make signoff` builds release 1.1 and the ECO and signs off both levels. `signoff run --release` on r13's build ends `SIGNOFF PASS` for both levels, with 30 checks (ECO) and 29 (release 1.1). CI (`make ci`) also runs the busy-bit test and the ECO's bench, coverage and mutants; commits `99c24e6` and `11402da` ran it in a fresh clone with an empty build folder and an empty HOME: 17 passed, 0 failed, in 13 and 12 minutes. The commits after them change only records and documents.
 
 Open:
 - Two sign-off figures pass with little room: the worst port register (`uci_data[53]`) is 3.0 ps inside the 50 ps window at SS in release 1.2 (2.9 ps in 1.1), and clock-pin slew is 52.9 ps against 60 ps at TT.
