@@ -304,3 +304,6 @@ xcheck:
 # CHECKS OF EVERY LANDING
 ci:
 	bash scripts/ci.sh
+
+# SPEED GRADE 1100 MHZ
+include flow/grade.mk

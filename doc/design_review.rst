@@ -176,3 +176,58 @@ Found during implementation
      - minor
      - Release 1.2, as an ECO on the release 1.1 database. STATUS takes its busy bits from two new registers that are set only once the claim has succeeded. The drain still sees the claim.
      - ``busy`` (patched bench), which fails on the frozen RTL
+
+Speed grade 1100 MHz
+--------------------
+
+The plan of the 1100 MHz grade was reviewed against the requirements and the records of the released block before work on the grade started. Each case below was worked through the grade's budgets, limits and clock plan with the release's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The grade's IR limit kept the whole 3% for the block. The chip's grid takes 3.1 mV (``VDD``) and 3.7 mV (``VSS``) of the 21.0 mV at release power, and its drop grows with the grade's current as the block's does. On release 1.2's grid ``VSS`` would end near 3.3% from the bumps.
+     - serious
+     - The block's limit is its share, 2.4% per rail, locked for ``kaunas_rcb_1100``. The M9 straps stay, and the grid below them is made stronger over the UCI banks from the grade's first drop analysis.
+     - sign-off's ir check of ``kaunas_rcb_1100`` at 2.4%, the chip's share in the integration notes (Supplies and IR drop) recomputed for the grade
+   * - G2
+     - The UCI outputs miss their budget at 0.909 ns. Release 1.2's longest ``uci_*`` arc is 391.8 ps after the clock mean, against 909 - 500 - 30 = 379 ps, about 29 ps short after the 5% derate. The LDPC outputs keep about 27 ps.
+     - serious
+     - Output budgets in the specification's table. The UCI output registers and ``u_uci_gate`` are placed at the UCI pins, with a latest clock arrival.
+     - sign-off's slack check (output setup in func at SS), the timing models' output arcs
+   * - G3
+     - The plan's closure aimed at the address lane's row path, which was last the worst path in r8. In r12 and r13 the worst paths run from ``u_pos.s1_all`` to ``s2_lane_class`` and from the core reset synchroniser to a clock-gate enable (an RVT gate clocked early in the tree), and the number of endpoints below +91 ps was not known.
+     - serious
+     - Release 1.2's routed database is timed at 0.909 ns first, and every endpoint below +91 ps is listed by unit and path class. Each class gets its own means, the gate enables and the reset force among them.
+     - the endpoint list of release 1.2's routed database at 0.909 ns in the grade's run record, placed and sign-off setup at SS
+   * - G4
+     - The port-register window was rounded to 45.5 ps, so a register clocked between 45.45 and 45.5 ps from the mean passes the plan and fails sign-off.
+     - minor
+     - 45.45 ps wherever the window is used.
+     - sign-off's clocks check
+   * - G5
+     - The grade's power left out SLVT leakage, about ten times that of LVT, which adds up to about 7 mW at the 28% share.
+     - minor
+     - The power estimate and the IR share include it.
+     - sign-off's power check
+   * - G6
+     - The clock plan kept the clock cells LVT, but the clock gates are RVT.
+     - minor
+     - The gates stay ``ICGx1_ASAP7_75t_R`` and are named as RVT.
+     - clock report (``scripts/clock_report.py``)
+   * - G7
+     - The scan ports' functional budget is 0.4 ns in the sign-off settings and 0.4 of the period in the constraints, so at 0.909 ns the two differ (400 against 363.6 ps) and the sdc check fails if both are reused.
+     - minor
+     - Both follow the grade's period.
+     - sign-off's sdc check
+   * - G8
+     - The clock plan placed only the input registers in the window. Sign-off's clocks check also counts both ends of every scan chain (r11 failed on one at 74.2 ps) and the output registers behind ``u_ldpc_gate`` and ``u_uci_gate``, which a branch of the free tree does not reach.
+     - minor
+     - The floorplan's clocking plan for the grade names every port register and both gates.
+     - sign-off's clocks check at SS, TT and FF

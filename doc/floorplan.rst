@@ -178,3 +178,35 @@ The flow is the OpenROAD flow scripts with the project's own hooks, driven by ``
 * The first and last flop of each chain are port registers for the skew window, as are the registers on the functional port paths. After the tree, any of them that is clocked more than 25 ps before the mean (as the flow's two-corner timer reads it) gets a delay cell ahead of its clock pin.
 * Global placement is timing-driven, and setup timing is repaired once after buffering, before the cells are legalised.
 * The flow times the functional constraints with ``scan_en`` left free, so the shift paths get hold repair. The constraints are read again after the clock tree is built, because the port budgets count from the mean clock arrival.
+
+Speed grade 1100 MHz
+--------------------
+
+The 1100 MHz grade is built on release 1.2's floorplan. The outline, the pins and their order, the macros at their slots and orientations, the channels, the blockages and the M9 straps stay as they are, and the grade's flow variant ``g1100`` takes them from the same scripts. The clock tree, the Vt of the critical cones and the grid below M9 change. The grade's stages run with ``make grade-place``, ``grade-cts``, ``grade-grt``, ``grade-route`` and ``grade-final``, and ``make grade-views`` writes its hand-off views. Its results are in ``build/flow/results/asap7/kaunas_rcb/g1100``, beside release 1.2's.
+
+Clocking
+~~~~~~~~
+
+At 909 ps every port register must be clocked within 45.45 ps of the ``clk`` mean at SS, TT and FF. Release 1.2's tree clocks the output register of ``uci_data[53]`` 47.0 ps after the mean at SS, so the tree is planned again around these registers:
+
+* the input registers of the demapper interface,
+* the LDPC output registers behind ``u_ldpc_gate`` and the UCI output registers behind ``u_uci_gate``,
+* the first and last register of every ``clk`` scan chain.
+
+The input and output registers and the two gates are placed at the south pins of their interfaces. Each gate drives a branch of its own, and its insertion is set so that the registers behind it are clocked at the mean. The UCI output registers also get a latest arrival, because a late clock there is taken from the UCI output budget, which has the least room of the three. The scan chain ends remain the ungated flops that the stitching picks, and they are held to the same window. Every other register keeps the balance of the tree.
+
+The flow reads the arrival of every port register in its own timing after the tree, before routing, and keeps each one inside the window with room to spare, so that routing and extraction do not push it out. In r12 the latest port register (``uci_data[53]``) lay 47.1 ps from the mean at SS, 31.1 ps at TT and 21.9 ps at FF, so the slow corner decides the room.
+
+The clock gates stay RVT (``ICGx1_ASAP7_75t_R``) as in release 1.2.
+
+Vt and hold
+~~~~~~~~~~~
+
+Release 1.2 has SLVT on 1.36% of its cells. The grade puts SLVT on the critical cones, starting with the path classes of its endpoint list (release 1.2's routed database timed at 909 ps), and holds the total within the specification's share of 28%. SLVT also speeds the short paths, so hold repair at FF adds buffers, mostly at the input ports and the macro inputs. Release 1.2's worst hold path already starts at an input port (+6.6 ps at FF, from ``in_llr[124]`` to its lane register), and the macros need 50 ps of hold on their inputs.
+
+Grid below M9
+~~~~~~~~~~~~~
+
+The M9 straps are the block's supply pins and stay as released. The grid below them is made stronger where the drop is highest, over the UCI banks first, because r12's worst point on both rails is UCI bank 3 (247.6, 29.7 um). There the grade adds M5 and M6 straps and the via arrays that join them to the macros' M4 strips and to M7. The strap pitch and widths are set from the grade's first drop analysis and recorded in its run record.
+
+At 1100 MHz a UL-SCH bank takes about 5.9 mW on its clock pins and the specification's 1.65 mW on top, 7.6 mW or 10.8 mA at 0.7 V, against 9.9 mA at 1.0 GHz.

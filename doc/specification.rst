@@ -337,3 +337,109 @@ The units with per-lane logic (the placement units, the beat queue, the UCI path
 The position generator and the pointer update handle one beat a cycle, and a beat never crosses a symbol. With twelve lanes a 16-LLR beat is placed in two cycles, so ``in_ready`` admits a beat every second cycle. That is 8 soft bits a cycle, half the demapper's rate and 667 per mille of the one soft bit per lane per cycle that the requirements ask for. Filling all twelve lanes every cycle would put the tail of one beat and the head of the next into one cycle, across a symbol or a repetition boundary, so the pointer update would need two pointer sets a cycle. Either way the last four LLRs of a beat reach the lanes one cycle late and are written at edge 10. The combine pipeline has no spare station to take that cycle back, so the limit of 9 is missed.
 
 ``LANES`` therefore stays at 16. Twelve lanes would save about 15% of the cells and 11% of the cell and macro area, at the cost of the input rate, the write latency and new RTL in the placement path.
+
+Speed grade 1100 MHz
+--------------------
+
+The 1100 MHz grade is release 1.2 with ``clk`` at 909 ps. Its function is release 1.2's, built from the frozen RTL with the STATUS busy-bit patch applied to a copy. The outline, pins and pin order, M9 supply straps, macros and their placement, modes and scan chains are unchanged. The level is ``kaunas_rcb_1100``, signed off by ``signoff/kaunas_rcb_1100.toml`` with the locked limits of ``signoff/kaunas_rcb_1100.limits.toml``, and its constraints are ``flow/constraints/kaunas_rcb_1100.sdc``. Synthesis runs release 1.2's script on the patched RTL with ABC's delay target at 909 ps. Release 1.2 stays buildable as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.2
+     - 1100 MHz grade
+   * - ``clk`` period at SS, 0.63 V, 100 C, 5% OCV
+     - 1.0 ns
+     - 0.909 ns
+   * - ``clk`` uncertainty, setup and hold
+     - 30 ps, 8 ps
+     - 30 ps, 8 ps
+   * - hold corners
+     - SS and FF
+     - SS and FF
+   * - ``hclk`` period, uncertainty setup and hold
+     - 2.5 ns, 75 ps, 8 ps
+     - 2.5 ns, 75 ps, 8 ps
+   * - scan shift, both clocks
+     - 100 MHz
+     - 100 MHz
+   * - input budget from the demapper
+     - 400 ps
+     - 400 ps
+   * - output budget to the LDPC decoder
+     - 450 ps
+     - 450 ps
+   * - output budget to the UCI decoder
+     - 500 ps
+     - 500 ps
+   * - AHB-Lite budget, both directions
+     - 1.1 ns
+     - 1.1 ns
+   * - scan ports in functional mode, 0.4 of the ``clk`` period
+     - 400 ps
+     - 363.6 ps
+   * - clock crossings and the ``rst_n`` wire, max delay
+     - 1.0 ns
+     - 0.909 ns
+   * - port registers from the ``clk`` mean at SS, TT and FF, 5% of the period
+     - 50 ps
+     - 45.45 ps
+   * - clock-pin slew at TT
+     - 60 ps
+     - 60 ps
+   * - static IR drop per rail
+     - 3%
+     - 2.4%
+   * - macro power for IR drop, 128x64 and 64x64 (estimates)
+     - 1.5 mW, 0.9 mW
+     - 1.65 mW, 0.99 mW
+   * - SLVT share of cells
+     - at most 28%
+     - at most 28%
+   * - routing layers
+     - M1 to M7, power on M8 and M9
+     - M1 to M7, power on M8 and M9
+   * - input to bank write, every bank
+     - 9 cycles
+     - 9 cycles
+   * - drain request to output
+     - at most 8 cycles
+     - at most 8 cycles
+   * - lane rate, UL-SCH alone
+     - at least 980 per mille
+     - at least 980 per mille
+
+The macro estimates are the release's scaled with the clock. Latencies and the lane rate are counted in cycles, so they keep their limits. The testbench is release 1.2's, unchanged, and runs with ``+period_ns=0.909`` so that the workload's activity, and with it power and IR drop, belong to the grade.
+
+Every port cycle stays as in release 1.2, so no station can be added, and the time must come from placement, Vt and repair. Each ``clk`` path has the period less the 30 ps of setup uncertainty and less its budget outside the block, counted from the mean clock arrival. The last column gives release 1.2's routed database timed at 909 ps with its sign-off parasitics at SS (grade run g0 in the run records).
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - at 1.0 ns (ps)
+     - at 0.909 ns (ps)
+     - release 1.2 timed at 0.909 ns
+   * - register to register
+     - 970
+     - 879
+     - worst -81.6 ps (``u_pos.s1_all`` to ``s2_lane_class``)
+   * - input port to first register
+     - 570
+     - 479
+     - worst -73.0 ps (``in_valid``)
+   * - port register to LDPC port
+     - 520
+     - 429
+     - ``ldpc_data`` +116.6 ps, ``ldpc_last`` +20.4 ps from the core reset synchroniser
+   * - port register to UCI port
+     - 470
+     - 379
+     - ``uci_data`` +154.9 ps, ``uci_valid`` -36.2 ps from the core reset synchroniser
+
+Every endpoint that had less than +91 ps of slack at 1.0 GHz fails at 909 ps: 2,038 of the 4,042 endpoints below +91 ps.
+
+With the workload at TT, release 1.2 takes 167.4 mW. At 1100 MHz its switching power scales to about 184 mW, and SLVT at the full 28% share adds up to about 7 mW of leakage, since an SLVT cell leaks about ten times as much as an LVT one. The grade's supply current is therefore 10 to 14% above the release's (estimate).
+
+The 3% per rail, 21.0 mV at 0.7 V, is shared between the chip's grid and the block. At release power the chip's grid takes 3.1 mV on ``VDD`` and 3.7 mV on ``VSS`` from the bumps to the block's M9 pins (Integration notes, section Supplies and IR drop). It carries the grade's current too, so its drop rises to about 3.5 mV on ``VDD`` and 4.2 mV on ``VSS``. The block may therefore drop 21.0 - 4.2 = 16.8 mV, which is 2.4%, and the same limit is taken for both rails. Release 1.2's grid gives 17.9 mV on ``VDD`` and 17.3 mV on ``VSS`` and would reach about 2.8% at the grade's current, so the grid below M9 is made stronger (Floorplan, section Speed grade 1100 MHz).

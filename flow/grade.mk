@@ -1,0 +1,117 @@
+# SPEED GRADE 1100 MHZ
+# Release 1.2's function at a 909 ps core clock on the released footprint.
+# The grade synthesises the patched copy of the RTL and runs the release's
+# stages under its own settings (flow/config_1100.mk) in the flow variant
+# g1100, so release 1.1 and 1.2 keep their inputs and their results.
+GRADE_BUILD   ?= build/g1100
+GRADE_RESULTS  = $(BUILD)/results/asap7/kaunas_rcb/g1100
+GRADE_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config_1100.mk \
+  WORK_HOME=$(abspath $(BUILD)) \
+  DONT_USE_CELLS="$(DONT_USE)" \
+  FLOW_VARIANT=g1100
+GRADE_CONFIG   = flow/config.mk flow/config_1100.mk
+GRADE_SDC      = flow/constraints/kaunas_rcb_1100.sdc
+
+.PHONY: grade-synth grade-floorplan grade-place grade-cts grade-grt grade-route grade-eco grade-final
+
+# SYNTHESIS
+# The release script with ABC's delay target at the grade's period. The
+# copy must hold exactly one changed line.
+$(GRADE_BUILD)/synth/yosys.done: $(call stamp,$(ECO_RTL) flow/synth.tcl) | $(ECO_SRC)/applied
+	mkdir -p $(GRADE_BUILD)/synth/run
+	sed 's/^abc -D 1000 /abc -D 909 /' flow/synth.tcl > $(GRADE_BUILD)/synth/run/synth.tcl
+	test "$$(diff flow/synth.tcl $(GRADE_BUILD)/synth/run/synth.tcl | grep -c '^>')" = 1
+	SYNTH_DIR=$(GRADE_BUILD)/synth/run RTL_FILES="$(ECO_RTL)" \
+	  $(YOSYS) -q -l $(GRADE_BUILD)/synth/run/yosys.log -c $(GRADE_BUILD)/synth/run/synth.tcl
+	cmp -s $(GRADE_BUILD)/synth/run/kaunas_rcb.v $(GRADE_BUILD)/synth/kaunas_rcb.v || \
+	  cp $(GRADE_BUILD)/synth/run/kaunas_rcb.v $(GRADE_BUILD)/synth/kaunas_rcb.v
+	cp $(GRADE_BUILD)/synth/run/stat.txt $(GRADE_BUILD)/synth/stat.txt
+	touch $@
+
+$(GRADE_BUILD)/synth/kaunas_rcb.v: $(GRADE_BUILD)/synth/yosys.done
+	@true
+
+$(GRADE_RESULTS)/1_synth.odb: $(GRADE_BUILD)/synth/kaunas_rcb.v $(call stamp,$(GRADE_SDC) $(GRADE_CONFIG))
+	mkdir -p $(GRADE_RESULTS)
+	cp $(GRADE_BUILD)/synth/kaunas_rcb.v $(GRADE_RESULTS)/1_2_yosys.v
+	cp $(GRADE_SDC) $(GRADE_RESULTS)/1_2_yosys.sdc
+	$(GRADE_ORFS) do-1_synth
+
+grade-synth: $(GRADE_RESULTS)/1_synth.odb
+
+# FLOORPLAN
+$(GRADE_RESULTS)/2_1_floorplan.odb: $(GRADE_RESULTS)/1_synth.odb \
+  $(call stamp,$(GRADE_CONFIG) flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/kaunas_rcb.pins flow/scan.tcl)
+	$(GRADE_ORFS) do-2_1_floorplan
+
+$(GRADE_RESULTS)/2_2_floorplan_macro.odb: $(GRADE_RESULTS)/2_1_floorplan.odb $(call stamp,flow/setup.tcl flow/macros.tcl)
+	$(GRADE_ORFS) do-2_2_floorplan_macro
+
+$(GRADE_RESULTS)/2_3_floorplan_tapcell.odb: $(GRADE_RESULTS)/2_2_floorplan_macro.odb
+	$(GRADE_ORFS) do-2_3_floorplan_tapcell
+
+$(GRADE_RESULTS)/2_floorplan.odb: $(GRADE_RESULTS)/2_3_floorplan_tapcell.odb $(call stamp,flow/pdn_1100.tcl)
+	$(GRADE_ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+grade-floorplan: $(GRADE_RESULTS)/2_floorplan.odb
+
+# PLACEMENT
+$(GRADE_RESULTS)/3_place.odb: $(GRADE_RESULTS)/2_floorplan.odb $(call stamp,flow/place.tcl flow/resize.tcl)
+	$(GRADE_ORFS) do-place
+
+$(GRADE_BUILD)/place_timing.rpt: $(GRADE_RESULTS)/3_place.odb $(call stamp,flow/report.tcl $(GRADE_SDC))
+	$(GRADE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl RUN_LOG_NAME_STEM=3_place_report \
+	  REPORT_ODB=$(abspath $(GRADE_RESULTS))/3_place.odb REPORT_FILE=$(abspath $@) > /dev/null
+
+grade-place: $(GRADE_RESULTS)/3_place.odb $(GRADE_BUILD)/place_timing.rpt
+	$(OPENROAD) -python -exit flow/check_pins.py $(GRADE_RESULTS)/3_place.odb flow/kaunas_rcb.pins
+
+# CLOCK TREE
+$(GRADE_RESULTS)/4_cts.odb: $(GRADE_RESULTS)/3_place.odb \
+  $(call stamp,flow/clock_pre.tcl flow/clock.tcl flow/port_skew.tcl $(GRADE_SDC))
+	$(GRADE_ORFS) do-cts
+
+grade-cts: $(GRADE_RESULTS)/4_cts.odb
+
+# GLOBAL ROUTE
+$(GRADE_RESULTS)/5_1_grt.odb: $(GRADE_RESULTS)/4_cts.odb $(call stamp,flow/route_pre.tcl)
+	$(GRADE_ORFS) do-5_1_grt
+
+grade-grt: $(GRADE_RESULTS)/5_1_grt.odb
+
+# DETAILED ROUTE AND FILLER CELLS
+$(GRADE_RESULTS)/5_4_routed.odb: $(GRADE_RESULTS)/5_1_grt.odb
+	$(GRADE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	mv $(GRADE_RESULTS)/5_route.odb $@
+	mv $(GRADE_RESULTS)/5_route.sdc $(GRADE_RESULTS)/5_4_routed.sdc
+
+grade-route: $(GRADE_RESULTS)/5_4_routed.odb
+
+# ECO ON THE ROUTED DATABASE
+# The release's stages: repair with extracted parasitics, a route along the
+# guides, extraction and Vt swaps.
+$(GRADE_RESULTS)/5_4_eco.odb: $(GRADE_RESULTS)/5_4_routed.odb \
+  $(call stamp,flow/eco.tcl flow/port_skew.tcl flow/port_lift.tcl flow/port_buffers.tcl)
+	$(GRADE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+$(GRADE_RESULTS)/5_5_rerouted.odb: $(GRADE_RESULTS)/5_4_eco.odb $(call stamp,flow/eco_route.tcl)
+	$(GRADE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
+
+$(GRADE_RESULTS)/5_5_rerouted.spef: $(GRADE_RESULTS)/5_5_rerouted.odb $(call stamp,flow/eco_extract.tcl)
+	$(GRADE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract
+
+$(GRADE_RESULTS)/5_route.odb: $(GRADE_RESULTS)/5_5_rerouted.odb $(GRADE_RESULTS)/5_5_rerouted.spef \
+  $(call stamp,flow/eco_vt.tcl)
+	$(GRADE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt
+
+grade-eco: $(GRADE_RESULTS)/5_route.odb
+
+# FINAL: FILL, REPORT AND GDS
+$(GRADE_RESULTS)/6_final.odb: $(GRADE_RESULTS)/5_route.odb $(call stamp,flow/final_pre.tcl)
+	$(GRADE_ORFS) do-finish
+
+$(GRADE_RESULTS)/6_final.gds: $(GRADE_RESULTS)/6_final.odb
+	$(GRADE_ORFS) do-gds
+
+grade-final: $(GRADE_RESULTS)/6_final.gds
