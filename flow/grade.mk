@@ -69,7 +69,7 @@ grade-place: $(GRADE_RESULTS)/3_place.odb $(GRADE_BUILD)/place_timing.rpt
 
 # CLOCK TREE
 $(GRADE_RESULTS)/4_cts.odb: $(GRADE_RESULTS)/3_place.odb \
-  $(call stamp,flow/clock_pre.tcl flow/clock.tcl flow/port_skew.tcl $(GRADE_SDC))
+  $(call stamp,flow/clock_pre.tcl flow/clock_pre_1100.tcl flow/gate_split.tcl flow/clock.tcl flow/port_skew.tcl $(GRADE_SDC))
 	$(GRADE_ORFS) do-cts
 
 grade-cts: $(GRADE_RESULTS)/4_cts.odb

@@ -6,7 +6,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Rails on M1 and M2, straps on M5 and M6 as in the kit's grid, M7 straps to
-# reach the wide M8 and M9 mesh, and the block's supply pins on M9.
+# reach the wide M8 and M9 mesh, and the block's supply pins on M9. The M9
+# straps are the released ones. M8 carries no signals, so its straps come at
+# half the release's pitch, which halves the M7 path from every macro.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -30,7 +32,20 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # each macro three or four per supply, each with a via array on every strip
 # it crosses, and the core M6 straps pick them up.
 define_pdn_grid -name macros -macro -voltage_domains CORE \
-  -cells {fakeregfile_128x64 fakeregfile_64x64} -halo {0.5 0.5 0.5 0.5}
+  -cells {fakeregfile_128x64} -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.9
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+
+# UCI BANKS
+# The UCI banks draw nearly a UL-SCH bank's power from half its area and had
+# the block's worst drop. Their grid adds M7 straps at 5.4 um, between the
+# core's, with via arrays down to M6 and up to M8.
+define_pdn_grid -name uci -macro -voltage_domains CORE \
+  -cells {fakeregfile_64x64} -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid uci -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.9
+add_pdn_stripe -grid uci -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 1.0
+add_pdn_connect -grid uci -layers {M4 M5}
+add_pdn_connect -grid uci -layers {M5 M6}
+add_pdn_connect -grid uci -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid uci -layers {M7 M8}

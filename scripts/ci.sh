@@ -62,12 +62,15 @@ record "latency table fails on bad bench output" $status "$LOGS/latency.log"
 
 # SIGN-OFF FUNCTION CHECKS, BESIDE THE FLOW
 # Release 1.1's bench on the frozen RTL, then the ECO's bench, coverage and
-# mutants on the patched copy, which the busy-bit test below writes.
+# mutants on the patched copy, which the busy-bit test below writes, then the
+# 1100 MHz grade's lock and its bench at 909 ps on the same copy.
 {
   signoff run signoff/kaunas_rcb.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/function -j 4 > "$LOGS/function.log" 2>&1
   signoff run signoff/kaunas_rcb_eco.toml --only design,bench,coverage,mutants \
     --out build/signoff/eco_function -j 4 > "$LOGS/eco_function.log" 2>&1
+  signoff run signoff/kaunas_rcb_1100.toml --only lock,design,bench \
+    --out build/signoff/grade_function -j 4 > "$LOGS/grade_function.log" 2>&1
 } &
 function_job=$!
 
@@ -163,8 +166,10 @@ verdict "$LOGS/function.log"
 record "sign-off lock, design, bench, coverage and mutants" $? "$LOGS/function.log"
 verdict "$LOGS/eco_function.log"
 record "sign-off design, bench, coverage and mutants of the ECO" $? "$LOGS/eco_function.log"
+verdict "$LOGS/grade_function.log"
+record "sign-off lock, design and bench of the 1100 MHz grade" $? "$LOGS/grade_function.log"
 
-for log in function eco_function early; do
+for log in function eco_function grade_function early; do
   echo "--- $log"
   grep -E '^(PASS|FAIL|N/A) |^SIGNOFF|^figures' "$LOGS/$log.log"
 done

@@ -463,7 +463,15 @@ def main():
     parser.add_argument("--work", help="folder for the sessions (default build/clock/STAGE)")
     parser.add_argument("--core-area", type=float, default=CORE_AREA_UM2)
     parser.add_argument("--self-test", action="store_true", help="show that bad inputs fail")
+    parser.add_argument("--sdc", help="constraints (default: the release's)")
+    parser.add_argument("--config", help="flow settings (default: the release's)")
     arguments = parser.parse_args()
+
+    global SDC, CONFIG
+    if arguments.sdc:
+        SDC = Path(arguments.sdc).resolve()
+    if arguments.config:
+        CONFIG = Path(arguments.config).resolve()
 
     source = Path(arguments.database).resolve()
     work = (Path(arguments.work) if arguments.work else ROOT / "build" / "clock" / source.stem).resolve()

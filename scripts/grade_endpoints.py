@@ -43,6 +43,8 @@ def main():
     parser.add_argument("table")
     parser.add_argument("--margin", type=float, default=91.0)
     parser.add_argument("--depth", type=int, default=2)
+    parser.add_argument("--list", help="also write every endpoint below the margin with its unit and class")
+    parser.add_argument("--source", help="what the table was timed on, for the list's first line")
     args = parser.parse_args()
 
     with open(args.table) as handle:
@@ -72,6 +74,14 @@ def main():
         worst = min(group, key=lambda r: r["slack_ps"])
         below = sum(1 for r in group if r["slack_ps"] < 0)
         print(f"{len(group):9d} {below:7d} {worst['slack_ps']:8.1f}  {key[0]:<32} {key[1]:<32} {worst['startpoint']}")
+
+    if args.list:
+        with open(args.list, "w") as handle:
+            handle.write(f"# Written by scripts/grade_endpoints.py from {args.source or args.table}\n")
+            handle.write("unit\tclass\tslack_ps\tendpoint\tstartpoint\n")
+            for key, group in sorted(groups.items()):
+                for row in sorted(group, key=lambda r: r["slack_ps"]):
+                    handle.write(f"{key[0]}\t{key[1]}\t{row['slack_ps']:.1f}\t{row['endpoint']}\t{row['startpoint']}\n")
 
     # OUTPUT PORTS
     ports = collections.defaultdict(list)

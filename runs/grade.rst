@@ -1,0 +1,108 @@
+Speed grade 1100 MHz
+====================
+
+The grade is release 1.2 with ``clk`` at 909 ps on the released footprint (Specification, Speed grade 1100 MHz). Its flow is the release's stages under ``flow/config_1100.mk`` in the flow variant ``g1100``, started by ``make grade-place`` and the other ``grade-*`` targets, and it synthesises the patched copy of the RTL with ABC's delay target at 909 ps. Every run here used 8 threads. Release 1.1's and 1.2's inputs are unchanged by the grade: ``git diff 1d59c01`` over ``rtl/``, ``tb/``, ``eco/``, ``design.json``, ``flow/constraints/kaunas_rcb.sdc``, ``flow/config.mk`` and the release's flow scripts is empty, and the Makefile only gains the line that includes ``flow/grade.mk``.
+
+Run g0: release 1.2 timed at 909 ps
+-----------------------------------
+
+Run r13's routed database of release 1.2 was timed in func mode at SS with its sign-off parasitics under the grade's constraints (``scripts/grade_endpoints.tcl``), and ``scripts/grade_endpoints.py`` groups every endpoint below +91 ps by unit and path class. The whole list is ``runs/grade/g0_endpoints.tsv`` and the grouping ``runs/grade/g0_classes.txt``, both written by that script. The same run under the release's constraints gives the sign-off figure of r13 (worst +9.4 ps, TNS 0), which checks the set-up.
+
+::
+
+    4042 endpoints below 91 ps, 2038 of them below 0
+    endpoints below 0 worst ps  unit                  class                   worst startpoint
+          351     309    -81.6  u_place.u_pos         register to register    u_place.u_pos.s1_all$_DFFE_PP_/QN
+          208     207    -78.3  u_place.g_lane[*]     register to register    u_place.u_pos.s2_lane_row[31]$_DFF_P_/QN
+          211     155    -76.2  u_rep_sched           register to register    u_rep_sched.slot[0]$_SDFFE_PP0P_/QN
+          410     186    -74.8  u_place.u_addr        register to register    u_place.u_pos.s2_ulsch_moved[3]$_DFFE_PP_/QN
+          437     243    -73.0  u_place               input port in_valid     in_valid
+          128     117    -71.3  (top)                 input port ldpc_ready   ldpc_ready
+          424     318    -68.0  u_rep_sched.g_entry[*] input port in_valid    in_valid
+          679     251    -66.9  u_store.u_uci         register to register    u_store.u_uci.want[0]$_SDFFE_PN0P_/QN
+           64      58    -55.6  (top)                 input port uci_ready    uci_ready
+            4       4    -45.3  u_rep_sched.g_entry[*] clock-gate enable      u_core_reset.stage3_n$_DFF_P_/QN
+          405      90    -43.6  u_store.u_xbar        register to register    u_store.u_xbar.want[6]$_SDFFE_PN0P_/QN
+            1       1    -19.6  u_core_ctrl.u_cfg_gate clock-gate enable      u_store.g_bank[0].u_bank.sum_valid$_SDFF_PN0_/QN
+
+    ports worst ps  output           worst startpoint
+        1    -36.2  uci_valid        u_core_reset.stage2_n$_DFF_P_/QN
+        1      0.3  uci_last         u_core_reset.stage2_n$_DFF_P_/QN
+        1     20.4  ldpc_last        u_core_reset.stage2_n$_DFF_P_/QN
+      128    116.6  ldpc_data        ldpc_data[39]$_DFFE_PP_/QN
+       64    154.9  uci_data         uci_data[62]$_DFFE_PP_/QN
+
+Every endpoint within 91 ps at 1.0 GHz fails at 909 ps, as expected, since the period is 91 ps shorter. The data outputs keep room in flat timing: ``uci_data`` has +154.9 ps and ``ldpc_data`` +116.6 ps. The outputs that fail are the stream valids and lasts, which the second stage of the core reset synchroniser masks (``uci_valid`` -36.2 ps). The LDPC and UCI ready inputs reach the enables of the output registers (-71.3 and -55.6 ps), and the clock-gate enables come from the core reset synchroniser and from the banks' ``sum_valid`` through the configuration gate.
+
+The plan by class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - worst in g0 (ps)
+     - means
+   * - position generator to lanes and address lane
+     - -81.6
+     - placement and repair at 909 ps with SLVT; an RTL split of the lane fan-out only if the placed report still shows it
+   * - scheduler
+     - -76.2
+     - placement and repair at 909 ps
+   * - ``in_valid``, ``ldpc_ready`` and ``uci_ready`` into registers
+     - -73.0
+     - repair at 909 ps, the registers placed at their pins by timing-driven placement
+   * - clock-gate enables
+     - -45.3
+     - gates clocked later: large gates split into copies that each drive a group of nearby registers (``flow/gate_split.tcl``)
+   * - stream valids and lasts from the reset synchroniser
+     - -36.2
+     - repair at 909 ps; read again after the tree
+   * - UCI path and crossbar
+     - -66.9
+     - placement and repair at 909 ps
+
+Run g1: first placement
+-----------------------
+
+The grade's synthesis gave 114,500 cells, the number of the release's patched netlist (19,765 um2). Placement on the released floorplan, with the release's placement stage and its setup repair at 909 ps, came out nearly met (``build/g1100/place_timing.rpt``, ideal clocks)::
+
+    setup, slow corner: WNS -4.4 ps, TNS -50.7 ps, 28 failing endpoints
+           -4.4      6  u_rep_sched -> u_rep_sched
+           -3.2      2  ports -> u_place
+           -2.9      5  u_place.u_pos -> u_place.u_addr
+           -2.3      9  u_place.u_pos -> u_place.g_lane[*].u_lane
+           -2.0      2  u_core_ctrl -> u_place.g_lane[*].u_lane
+    hold, fast corner: WNS -10.2 ps, TNS -2179.9 ps, 481 failing endpoints
+
+The repair took the position generator, scheduler and input classes of g0 to within 5 ps with 112,757 placed cells, of which 0.20% are SLVT (``scripts/check_vt.py``). No RTL change is needed for them. Hold misses are all at the macros' inputs, which the tree step repairs as in the release.
+
+Power grid
+----------
+
+The grade's IR limit is 2.4% (16.8 mV), and release 1.2's grid gave 17.9 mV on ``VDD`` at release power, with the worst drop at the UCI banks and the next at the UL-SCH banks. We compared grids with a drop analysis of our own in OpenROAD (``analyze_power_grid``) on r13's final database, with the grid removed and built again by each candidate script, the macros at r13's sign-off power times 1.1, the other cells at 33 mW spread by area, and sign-off's layer resistances. These are estimates for choosing a grid, not sign-off figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD (mV)
+     - VSS (mV)
+     - worst at
+   * - release 1.2
+     - 20.2
+     - 19.4
+     - UCI banks
+   * - M8 at 10.8 um
+     - 15.0
+     - 14.1
+     - UCI banks
+   * - M8 at 10.8 um and M7 at 5.4 um everywhere
+     - 9.6
+     - 9.0
+     - UCI banks
+   * - M8 at 10.8 um and M7 at 5.4 um over the UCI banks (``flow/pdn_1100.tcl``)
+     - 12.4
+     - 12.9
+     - UL-SCH banks
+
+The release's figure at the grade's power (about 17.9 x 1.12 = 20.0 mV) agrees with the estimate of 20.2 mV. M8 carries no signals, so its straps go to half the pitch everywhere, and the UCI banks get M7 straps between the core's. M7 at 5.4 um everywhere would take 40% of the top signal layer's tracks and is not used. The M9 straps and pins are the released ones, and the new M7 straps keep at least 72 nm from the other net's M7 shapes.
