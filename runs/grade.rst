@@ -106,3 +106,88 @@ The grade's IR limit is 2.4% (16.8 mV), and release 1.2's grid gave 17.9 mV on `
      - UL-SCH banks
 
 The release's figure at the grade's power (about 17.9 x 1.12 = 20.0 mV) agrees with the estimate of 20.2 mV. M8 carries no signals, so its straps go to half the pitch everywhere, and the UCI banks get M7 straps between the core's. M7 at 5.4 um everywhere would take 40% of the top signal layer's tracks and is not used. The M9 straps and pins are the released ones, and the new M7 straps keep at least 72 nm from the other net's M7 shapes.
+
+Run g2: first clock tree
+------------------------
+
+With the release's tree step, the configuration gate's enable missed by 95.5 ps after the tree and the repair stayed there through 2,800 iterations (run g2a, stopped). ``u_core_ctrl.u_cfg_gate`` drives 621 registers, and ``u_ldpc_gate`` 2,369 across the die, so the tree builder clocks such a gate 150 ps or more ahead of its registers. The enable of the configuration gate comes from the banks' ``sum_valid`` through ``quiet``. ``flow/gate_split.tcl`` now copies every gate with more than 128 registers, or with port registers among other registers, into gates of 66 to 78 registers each (19 gates, 84 copies), placed at their groups' centres, with the port registers in groups of their own. After the tree and the repair of ``flow/clock.tcl``, the flow's timer (placement parasitics) reads::
+
+    worst slack max -45.4
+    tns max -6889.1
+    712 endpoints below 0
+        119  -45.4  u_rep_sched.g_entry[*]  input port in_valid      (into the entry gates' enables)
+        201  -41.3  u_place.u_addr          register to register     u_place.ncb_negative[1]
+         43  -38.5  u_place.g_lane[*]       register to register     u_place.u_pos.s2_lane_row[0]
+         93  -37.8  u_place.u_pos           register to register     u_place.u_pos.u_reserved.phase[9]
+
+The data paths are the ones that met by 5 ps with ideal clocks. What the tree added is skew: the ``clk`` registers arrive between 400 and 519 ps at SS (mean 450.6 ps), and the worst paths launch at about 458 ps and capture at 377 ps, behind a lane-group gate. The entry gates of the scheduler are clocked 150 ps ahead of the mean, so ``in_valid`` has 262 ps to their enables (the ICG's setup is 67.6 ps at SS) and takes 308 ps.
+
+Trials on this database, each in the flow's timer without a new repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - WNS (ps)
+     - TNS (ps)
+     - note
+   * - as built
+     - -45.4
+     - -6,889
+     - 
+   * - every ICG swapped to SLVT
+     - -53.6
+     - -9,800
+     - the gated registers come earlier
+   * - delay cells ahead of gates whose registers are more than 15 ps ahead of the mean
+     - -45.4
+     - -6,274
+     - 15 cells; the gated branches are balanced on average
+   * - delay cells on leaf nets more than 20 ps ahead of the mean
+     - -61.6
+     - -12,889
+     - 690 cells; the mean moves with them
+
+Tree trials from the same placement without repair, at SS: the stock arguments and ``-balance_levels`` gave the same tree (arrivals 363 to 481 ps, 5th to 95th percentile 401 to 473 ps), clusters of 20 sinks within 40 um the same spread, and the tree without the gate split 411 to 515 ps (441 to 509 ps). None of these narrows the spread, so the next run repairs setup to a margin of 45 ps from placement on, the skew that the tree added, and builds the tree from SLVT buffers to shorten the insertion delay and the derated part of each path's clock.
+
+Run g3: repair margin and SLVT clock buffers
+--------------------------------------------
+
+Run g3 differs from g2 in two settings of ``flow/config_1100.mk``: the tree is built from ``BUFx12_ASAP7_75t_SL``, and the repair after the tree works to a setup margin of 45 ps (the placement stage's repair takes no margin in the flow, so placement is as in g1). The insertion delay fell from 451 to 345 ps at SS, the spread from 400 to 519 ps to 317 to 401 ps, and the repair reached +4.0 ps before hold repair. After it (flow's timer, placement parasitics)::
+
+    worst slack max -9.4
+    tns max -174.2
+    49 endpoints below 0
+         20   -9.4  u_place.u_addr          register to register   u_place.ncb_negative[2]
+          1   -7.0  u_store.u_drain         input port ldpc_ready  ldpc_ready
+         21   -6.6  u_place.g_lane[*]       register to register   u_place.u_pos.s2_lane_row[9]
+          5   -6.4  u_place.u_pos           register to register   u_place.s0_first_symbol
+          2   -4.4  u_rep_sched.g_entry[*]  input port in_valid    in_valid
+
+The outputs have room: ``ldpc_last`` +13.0 ps, ``uci_valid`` +17.7 ps, ``ldpc_data`` +103.7 ps and ``uci_data`` +216.3 ps. SLVT is 5.89% of 118,660 cells. The clock report (``scripts/clock_report.py`` with the grade's constraints, one corner a session) gives the port registers against the register mean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``in_*``
+     - -28.2 .. +35.7
+     - -22.0 .. +23.1
+     - -18.7 .. +16.6
+   * - ``ldpc_*``
+     - -14.8 .. +24.4
+     - -11.7 .. +17.4
+     - -11.4 .. +13.4
+   * - ``uci_*``
+     - -19.2 .. -2.8
+     - -10.8 .. +2.4
+     - -8.4 .. +5.4
+   * - ``ahb_*`` (``hclk``)
+     - -30.1 .. +6.2
+     - -19.2 .. +4.5
+     - -13.3 .. +3.6
+
+The worst is an input register 35.7 ps after the mean at SS, 9.8 ps inside the 45.45 ps window. The UCI output registers, 47.0 ps late in release 1.2, now sit on gate copies of their own and land within 20 ps.
