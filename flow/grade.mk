@@ -115,3 +115,19 @@ $(GRADE_RESULTS)/6_final.gds: $(GRADE_RESULTS)/6_final.odb
 	$(GRADE_ORFS) do-gds
 
 grade-final: $(GRADE_RESULTS)/6_final.gds
+
+# HAND-OFF VIEWS
+# The release's view stages, run under the grade's settings. The views name
+# the release and the grade.
+GRADE_VIEWS   ?= build/views-1100
+GRADE_RELEASE ?= 1.3, speed grade 1100 MHz (kaunas_rcb_1100)
+
+.PHONY: grade-views print-GRADE_ORFS
+
+grade-views: $(GRADE_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory views ORFS='$(GRADE_ORFS)' VIEWS=$(GRADE_VIEWS) \
+	  VIEWS_ODB=$(GRADE_RESULTS)/6_final.odb VIEWS_GDS=$(GRADE_RESULTS)/6_final.gds \
+	  VIEWS_RELEASE="$(GRADE_RELEASE)"
+
+print-GRADE_ORFS:
+	@echo '$(GRADE_ORFS)'

@@ -191,3 +191,9 @@ The outputs have room: ``ldpc_last`` +13.0 ps, ``uci_valid`` +17.7 ps, ``ldpc_da
      - -13.3 .. +3.6
 
 The worst is an input register 35.7 ps after the mean at SS, 9.8 ps inside the 45.45 ps window. The UCI output registers, 47.0 ps late in release 1.2, now sit on gate copies of their own and land within 20 ps.
+
+Global route of g3 routed every net with no overflow (M2 47.4%, M3 38.1%, M4 33.9% and M5 to M7 at 10% or less). The flow's repair at global route, with the 45 ps margin, went from -57.3 ps (global-route parasitics) to -10.8 ps, and the endpoints below 0 add up to -26.9 ps. We started the detailed route from there.
+
+.. figure:: img/grade_g3_grt.png
+
+   Run g3 after global route: the released floorplan with the grade's cells, 120,185 nets.

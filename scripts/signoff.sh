@@ -4,6 +4,7 @@ cd "$(dirname "$0")/.."
 
 BUILD=${BUILD:-build/flow}
 JOBS=${JOBS:-8}
+GRADE_RELEASE="1.3, speed grade 1100 MHz (kaunas_rcb_1100)"
 LOGS=build/signoff-logs
 
 passed=0
@@ -42,6 +43,7 @@ setup() {
   LEVEL_LOGS=$LOGS/$LEVEL
   VIEWS_DIR=$3
   VIEW_ARGS=(BUILD="$BUILD" VIEWS="$3" VIEWS_RELEASE="$4" VIEWS_ODB="$FINAL" VIEWS_GDS="$RESULTS/6_final.gds")
+  CLOCK_ARGS=()
   mkdir -p "$LEVEL_LOGS"
 }
 
@@ -65,7 +67,8 @@ judge() {
   check "pins in the pin-order file and scan targets" floorplan.log '^0 failed$' \
     openroad -python -exit scripts/check_floorplan.py "$FINAL" flow/kaunas_rcb.pins flow/config.mk
   check "clock insertion, skew and utilisation at every corner" clock.log '^CLOCK REPORT PASS$' \
-    python3 scripts/clock_report.py "$FINAL" --spef "$RESULTS/6_final.spef" --work "build/clock/$LEVEL"
+    python3 scripts/clock_report.py "$FINAL" --spef "$RESULTS/6_final.spef" --work "build/clock/$LEVEL" \
+    "${CLOCK_ARGS[@]}"
   check "hand-off views present and readable" views.log '^PASS$' \
     python3 scripts/check_views.py "$VIEWS_DIR"
   check "LEF abstract against the database and the pin order" lef.log '^PASS$' \
@@ -85,8 +88,9 @@ judge() {
 # The ECO starts from the release 1.1 database, so both are built and both
 # are signed off. MAKE_ARGS can hold make options, such as -o for a final
 # database that is to be judged as it stands.
-# LEVELS=eco judges the ECO alone, on a release database built before.
-LEVELS=${LEVELS:-base eco}
+# LEVELS=eco judges the ECO alone, on a release database built before, and
+# LEVELS=grade the 1100 MHz grade alone.
+LEVELS=${LEVELS:-base eco grade}
 setup base base build/views-1.1 1.1
 BASE_FINAL=$FINAL
 if [[ " $LEVELS " == *" base "* ]]; then
@@ -97,27 +101,43 @@ fi
 # FUNCTIONAL ECO OF 1.2
 # Built before either level is judged, so that its route has the machine to
 # itself. The release database is taken as built.
-mkdir -p "$LOGS/eco"
-make eco-final BUILD="$BUILD" -o "$BASE_FINAL" ${MAKE_ARGS:-} > "$LOGS/eco/eco.log" 2>&1
-eco_status=$?
+if [[ " $LEVELS " == *" eco "* ]]; then
+  mkdir -p "$LOGS/eco"
+  make eco-final BUILD="$BUILD" -o "$BASE_FINAL" ${MAKE_ARGS:-} > "$LOGS/eco/eco.log" 2>&1
+  eco_status=$?
+fi
 
 if [[ " $LEVELS " == *" base "* ]]; then
   judge signoff/kaunas_rcb.toml design.json
 fi
 
-setup eco eco build/views "$(cat VERSION)"
-if [ "$eco_status" -eq 0 ]; then
-  make views "${VIEW_ARGS[@]}" ${MAKE_ARGS:-} > "$LEVEL_LOGS/flow.log" 2>&1
-  eco_status=$?
-else
-  cp "$LEVEL_LOGS/eco.log" "$LEVEL_LOGS/flow.log"
-fi
-record "eco: ECO to GDS and hand-off views" $eco_status "$LEVEL_LOGS/flow.log"
-judge signoff/kaunas_rcb_eco.toml eco/design.json
+if [[ " $LEVELS " == *" eco "* ]]; then
+  setup eco eco build/views "$(cat VERSION)"
+  if [ "$eco_status" -eq 0 ]; then
+    make views "${VIEW_ARGS[@]}" ${MAKE_ARGS:-} > "$LEVEL_LOGS/flow.log" 2>&1
+    eco_status=$?
+  else
+    cp "$LEVEL_LOGS/eco.log" "$LEVEL_LOGS/flow.log"
+  fi
+  record "eco: ECO to GDS and hand-off views" $eco_status "$LEVEL_LOGS/flow.log"
+  judge signoff/kaunas_rcb_eco.toml eco/design.json
 
-bash scripts/eco_bench.sh build/views/kaunas_rcb.v > "$LOGS/eco_bench.log" 2>&1
-record "busy-bit test fails on the frozen RTL and passes on the patched RTL and the ECO netlist" \
-  $? "$LOGS/eco_bench.log"
+  bash scripts/eco_bench.sh build/views/kaunas_rcb.v > "$LOGS/eco_bench.log" 2>&1
+  record "busy-bit test fails on the frozen RTL and passes on the patched RTL and the ECO netlist" \
+    $? "$LOGS/eco_bench.log"
+fi
+
+# SPEED GRADE 1100 MHZ
+# Built from the patched RTL in the flow variant g1100, with its own views
+# and constraints.
+if [[ " $LEVELS " == *" grade "* ]]; then
+  setup grade g1100 build/views-1100 "$GRADE_RELEASE"
+  VIEW_ARGS+=(ORFS="$(make --no-print-directory -s print-GRADE_ORFS)")
+  CLOCK_ARGS=(--sdc flow/constraints/kaunas_rcb_1100.sdc --config flow/config_1100.mk)
+  make grade-final grade-views BUILD="$BUILD" ${MAKE_ARGS:-} > "$LEVEL_LOGS/flow.log" 2>&1
+  record "grade: flow to GDS and hand-off views" $? "$LEVEL_LOGS/flow.log"
+  judge signoff/kaunas_rcb_1100.toml design_1100.json
+fi
 
 for name in $LEVELS; do
   echo "--- signoff, $name"
