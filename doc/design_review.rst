@@ -199,7 +199,7 @@ The plan of the 1100 MHz grade was reviewed against the requirements and the rec
    * - G2
      - The UCI outputs miss their budget at 0.909 ns. Release 1.2's longest ``uci_*`` arc is 391.8 ps after the clock mean, against 909 - 500 - 30 = 379 ps, about 29 ps short after the 5% derate. The LDPC outputs keep about 27 ps.
      - serious
-     - Output budgets in the specification's table. The UCI output registers and ``u_uci_gate`` are placed at the UCI pins, with a latest clock arrival.
+     - Output budgets in the specification's table. Flat timing of release 1.2 at 909 ps gives ``uci_data`` +154.9 ps, and the output that fails is ``uci_valid`` (-36.2 ps), masked by the core reset synchroniser. The output registers get gate copies of their own (Floorplan, Speed grade 1100 MHz), and setup is repaired at 909 ps with a 45 ps margin.
      - sign-off's slack check (output setup in func at SS), the timing models' output arcs
    * - G3
      - The plan's closure aimed at the address lane's row path, which was last the worst path in r8. In r12 and r13 the worst paths run from ``u_pos.s1_all`` to ``s2_lane_class`` and from the core reset synchroniser to a clock-gate enable (an RVT gate clocked early in the tree), and the number of endpoints below +91 ps was not known.

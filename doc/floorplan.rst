@@ -193,11 +193,11 @@ At 909 ps every port register must be clocked within 45.45 ps of the ``clk`` mea
 * the LDPC output registers behind ``u_ldpc_gate`` and the UCI output registers behind ``u_uci_gate``,
 * the first and last register of every ``clk`` scan chain.
 
-The input and output registers and the two gates are placed at the south pins of their interfaces. Each gate drives a branch of its own, and its insertion is set so that the registers behind it are clocked at the mean. The UCI output registers also get a latest arrival, because a late clock there is taken from the UCI output budget, which has the least room of the three. The scan chain ends remain the ungated flops that the stitching picks, and they are held to the same window. Every other register keeps the balance of the tree.
+The tree builder clocks a gate that drives hundreds of registers far ahead of them, which takes the time from the gate's enable, and it balances a gate's registers only with the gate's own branch. Before the tree is built, every clock gate with more than 128 registers, or with port registers among other registers, is therefore copied (``flow/gate_split.tcl``). Each copy has the gate's clock, enable and test enable and drives one group of nearby registers, and the port registers form groups of their own, so that the LDPC and UCI output registers get branches of their own behind ``u_ldpc_gate`` and ``u_uci_gate``. The copies stand at their groups' centres, and timing-driven placement keeps the port registers near the south pins. The tree is built from SLVT buffers (``BUFx12_ASAP7_75t_SL``), which shortens the insertion delay and with it the part of each path's clock that the 5% derate acts on. The port-register steps after the tree and in the ECO are the release's: a delay cell ahead of an early port register, and a buffer of its own one level up for a late one outside a gate. The scan chain ends remain the ungated flops that the stitching picks.
 
-The flow reads the arrival of every port register in its own timing after the tree, before routing, and keeps each one inside the window with room to spare, so that routing and extraction do not push it out. In r12 the latest port register (``uci_data[53]``) lay 47.1 ps from the mean at SS, 31.1 ps at TT and 21.9 ps at FF, so the slow corner decides the room.
+The flow reads the arrival of every port register in its own timing after the tree, one corner a session (``scripts/clock_report.py`` with the grade's constraints), and keeps each one inside the window with room to spare, so that routing and extraction do not push it out. In r12 the latest port register (``uci_data[53]``) lay 47.1 ps from the mean at SS, 31.1 ps at TT and 21.9 ps at FF, so the slow corner decides the room.
 
-The clock gates stay RVT (``ICGx1_ASAP7_75t_R``) as in release 1.2.
+The clock gates stay RVT (``ICGx1_ASAP7_75t_R``) as in release 1.2. SLVT gates were tried and clock the gated registers earlier, which loses more on their paths than the enables gain.
 
 Vt and hold
 ~~~~~~~~~~~
@@ -207,6 +207,11 @@ Release 1.2 has SLVT on 1.36% of its cells. The grade puts SLVT on the critical 
 Grid below M9
 ~~~~~~~~~~~~~
 
-The M9 straps are the block's supply pins and stay as released. The grid below them is made stronger where the drop is highest, over the UCI banks first, because r12's worst point on both rails is UCI bank 3 (247.6, 29.7 um). There the grade adds M5 and M6 straps and the via arrays that join them to the macros' M4 strips and to M7. The strap pitch and widths are set from the grade's first drop analysis and recorded in its run record.
+The M9 straps are the block's supply pins and stay as released. The grid below them is made stronger where the drop is highest, because r12's worst point on both rails is UCI bank 3 (247.6, 29.7 um) and the next are the UL-SCH banks. A drop estimate of candidate grids at the grade's power (Speed grade 1100 MHz, in the run records) showed that the macros' current is limited by the path from M7 to the M9 straps rather than by M5 and M6, so the grade changes two layers (``flow/pdn_1100.tcl``):
+
+* M8, which carries no signals, has its straps at 10.8 um instead of 21.6 um, so an M7 strap reaches M8 within 5.4 um,
+* the UCI banks get M7 straps at 5.4 um between the core's, with via arrays to M6 and M8, in a macro grid of their own.
+
+The estimate fell from 20.2 to 12.4 mV on ``VDD`` and from 19.4 to 12.9 mV on ``VSS``, against the grade's 16.8 mV. M7 straps at 5.4 um across the whole core would give 9.6 mV but take 40% of the top signal layer.
 
 At 1100 MHz a UL-SCH bank takes about 5.9 mW on its clock pins and the specification's 1.65 mW on top, 7.6 mW or 10.8 mA at 0.7 V, against 9.9 mA at 1.0 GHz.

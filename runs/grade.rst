@@ -196,4 +196,4 @@ Global route of g3 routed every net with no overflow (M2 47.4%, M3 38.1%, M4 33.
 
 .. figure:: img/grade_g3_grt.png
 
-   Run g3 after global route: the released floorplan with the grade's cells, 120,185 nets.
+   Run g3 after global route: the released floorplan with the grade's cells, 118,788 routed nets.
