@@ -8,6 +8,8 @@ Release 1.2 is handed over from run r13 and is **signed off**. It is release 1.1
 
 Release 1.1 (run r12) is signed off too; release 1.0 (run r11) was not, on one scan port register outside the clock window.
 
+A faster speed grade, release 1.3, is being closed: release 1.2's function with `clk` at 909 ps (1100 MHz) on the same outline, pins, M9 straps and macros, as the level `kaunas_rcb_1100` (specification, Speed grade 1100 MHz). It is not signed off yet. Its record is [runs/grade.rst](runs/grade.rst).
+
 ## Targets and results
 
 The figures of release 1.1 are from run r12, made by `make signoff` with `SIGNOFF_ARGS=--record` in a fresh clone at 8 threads, which started from r11's synthesis and floorplan results; release run r13 rebuilt release 1.1 from empty build folders at `1d59c01` with the same figures. The column of release 1.2 is from r13's ECO. `runs/signoff.csv` holds the recorded figures of both runs and both levels. Runs are in [runs/runs.rst](runs/runs.rst), the record of the closure in [runs/closure.rst](runs/closure.rst) and that of the ECO in [runs/eco.rst](runs/eco.rst).
@@ -73,7 +75,9 @@ The test command is `make ci`. `.ci/run` calls it.
 |---|---|
 | `make ci` | model checks, case check, four-state check, the busy-bit test, sign-off function checks with coverage for release 1.1 and the ECO, flow to placement, floorplan targets, SLVT share, scan shift, early sign-off |
 | `make` | everything up to GDS and the hand-off views in `build/views` (about 3 hours at 8 threads, 41 GB at each detailed route; r12 took 2 hours 15 minutes from placement to the final database) |
-| `make signoff` | release 1.1 and the ECO of 1.2 to GDS and their views (`build/views-1.1`, `build/views`), then `signoff run` and the own checks on both levels and the busy-bit test on the ECO netlist (`scripts/signoff.sh`; `LEVELS=eco` judges the ECO alone; at 8 threads r13 took 1 hour 18 minutes to release 1.1's detailed route and about 3 hours 10 minutes for the rest) |
+| `make signoff` | release 1.1, the ECO of 1.2 and the 1100 MHz grade to GDS and their views (`build/views-1.1`, `build/views`, `build/views-1100`), then `signoff run` and the own checks on every level and the busy-bit test on the ECO netlist (`scripts/signoff.sh`; `LEVELS=eco` or `LEVELS=grade` judges one level alone; at 8 threads r13 took 1 hour 18 minutes to release 1.1's detailed route and about 3 hours 10 minutes for the rest) |
+| `make grade-place`, `grade-cts`, `grade-grt`, `grade-route`, `grade-final`, `grade-views` | the 1100 MHz grade's flow (variant `g1100`) to that stage, its views in `build/views-1100` |
+| `make signoff LEVELS=grade` | the grade alone to GDS, its views, `signoff run signoff/kaunas_rcb_1100.toml` and the own checks |
 | `make eco-final` | the functional ECO on the release database, with the incremental route of the changed nets, to GDS (`build/flow/results/asap7/kaunas_rcb/eco`) |
 | `make eco-sources`, `eco-edits` | the patched copy in `build/eco/src`, the cones to copy |
 | `bash scripts/eco_bench.sh [NETLIST]` | the busy-bit test on the frozen and the patched RTL, and on a netlist |
@@ -93,7 +97,7 @@ The test command is `make ci`. `.ci/run` calls it.
 | `model/` | reference model |
 | `tests/` | case generator, model checks, generated cases in `tests/cases/`, the address-lane proof |
 | `flow/` | constraints, pin-order file, flow settings and Tcl stages |
-| `signoff/` | sign-off configurations of release 1.1 and the ECO, their shared settings, the locked limits and the pending list |
+| `signoff/` | sign-off configurations of release 1.1, the ECO and the 1100 MHz grade, the release's shared settings, the locked limits and the pending list |
 | `eco/` | RTL and bench patches of release 1.2, and its design description |
 | `scripts/` | CI, `make signoff` and the own checks (floorplan, SLVT, scan shift, clock report, views, LEF pins, timing models, latency table, unit sizes) |
 | `doc/` | specification, interface, floorplan, integration notes, design review |
