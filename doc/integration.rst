@@ -365,3 +365,39 @@ Hand-off views
    * - ``make views-latency`` (``scripts/latency_table.py``)
      - write latency of every bank and drain latency, on the RTL and the hand-off netlist
      - pass, 9 cycles on all 20 banks, drains 7 and 3
+
+Speed grade 1100 MHz
+--------------------
+
+The 1100 MHz grade (level ``kaunas_rcb_1100``, views in ``build/views-1100`` from ``make grade-views``) is a drop-in replacement for release 1.2 with ``clk`` at 909 ps. It is not signed off yet: its first full run, g3, misses setup by 4.2 ps at SS and hold by 5.1 ps at FF on one endpoint each (Speed grade 1100 MHz, in the run records). The figures below are g3's and will change with the repair that closes them.
+
+The pins, their order, the outline, the M9 supply pins and the LEF abstract's size and pins are release 1.2's (``scripts/compare_lef_pins.py`` against release 1.2's abstract passes on all 496 pins). The port budgets in nanoseconds and the scan chains are unchanged. What changes for the chip is the following:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.2 (r13)
+     - grade g3
+   * - ``clk`` period
+     - 1.0 ns
+     - 0.909 ns
+   * - ``clk`` mean insertion at SS / TT / FF
+     - 416.4 / 311.7 / 252.5 ps
+     - 322.8 / 246.4 / 203.9 ps
+   * - ``clk`` tree in the timing model at SS
+     - see Clocks
+     - 264.2 to 370.5 ps (rise)
+   * - worst ``clk`` port register from the mean at SS
+     - 47.0 ps of 50 ps
+     - 34.2 ps of 45.45 ps
+   * - power, workload at TT
+     - 167.4 mW
+     - 185.8 mW
+   * - block's static drop, ``VDD`` / ``VSS``
+     - 17.9 / 17.3 mV
+     - 12.4 / 12.9 mV
+
+The chip must reach the block's ``clk`` pin 322.8 ps ahead of its neighbours' registers at SS, about 94 ps less than for release 1.2, because the grade's tree is built from SLVT buffers. The timing models pass the same comparison with flat timing as release 1.2's, with the worst output arc 1.71 ps short of flat timing (``ldpc_data[78]``, SS).
+
+The chip's grid carries the grade's current, 185.8 / 167.4 = 1.11 times the release's, so its drop from the bumps to the block's M9 pins rises to about 3.4 mV on ``VDD`` and 4.1 mV on ``VSS`` (estimate, scaled from the figures in Supplies and IR drop). With the block's own drop that gives about 15.8 mV (2.3%) on ``VDD`` and 17.0 mV (2.4%) on ``VSS`` from the bumps, within the 3%. The block's limit for the grade is 2.4% per rail, and g3 gives 1.77% and 1.84%.

@@ -120,7 +120,7 @@ grade-final: $(GRADE_RESULTS)/6_final.gds
 # The release's view stages, run under the grade's settings. The views name
 # the release and the grade.
 GRADE_VIEWS   ?= build/views-1100
-GRADE_RELEASE ?= 1.3, speed grade 1100 MHz (kaunas_rcb_1100)
+GRADE_RELEASE ?= 1.3 speed grade 1100 MHz, level kaunas_rcb_1100
 
 .PHONY: grade-views print-GRADE_ORFS
 

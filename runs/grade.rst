@@ -197,3 +197,108 @@ Global route of g3 routed every net with no overflow (M2 47.4%, M3 38.1%, M4 33.
 .. figure:: img/grade_g3_grt.png
 
    Run g3 after global route: the released floorplan with the grade's cells, 118,788 routed nets.
+
+Detailed route and ECO of g3
+----------------------------
+
+The detailed route ended with 0 violations after eight passes in 56 minutes (42.1 GB). The ECO stage (``flow/eco.tcl``, the release's) timed the routed database with its own extraction at +4.9 ps in setup, found 2 endpoints below its 12 ps margin and repaired them to +13.0 ps, with 110 hold repairs. No port register needed a delay cell or a lift (``Port skew round 1: 2867 port registers, 0 early on 0 leaf nets, 0 late``). The stage's route of every signal net along its guides (``flow/eco_route.tcl``) then ended with 0 violations after eight passes in 52 minutes (40.6 GB), and moved setup to -44.4 ps. The Vt-swap stage took that back by swapping 52 cells, with none moved (``5_5_eco_vt.log``)::
+
+    Vt swap before: setup -44.4 ps, hold -6.7 ps
+    Vt swap: 51 cells changed flavour (52 setup swaps, 1 hold swaps), none moved
+    Vt swap after: setup -4.2 ps, hold -5.1 ps
+
+The flow's timer leaves ``u_place.u_pos.s2_lane_row[24]`` to ``g_lane[8].u_lane.pos_q[9]`` at -4.2 ps, and a hold path of the UCI path's output words into a UCI bank's stations at -5.1 ps, with no cell left to swap on either.
+
+Sign-off of g3
+--------------
+
+``signoff run signoff/kaunas_rcb_1100.toml`` on g3's final database (the grade's flow at commit ``ea9a458`` with ``scripts/signoff.sh`` and ``flow/grade.mk`` as committed after it, built in a build folder that held the earlier g runs) passed 27 checks and failed two, slack and record (``build/signoff-logs/grade/signoff.log``)::
+
+    FAIL  slack        29 of 36 items passed, 562 s
+    PASS  clocks       16 of 16 items passed, 844 s
+    PASS  ir           2 of 2 items passed, 891 s
+    figures: ... power_mw=185.83 period_ns=0.909 setup_slack_ns=-0.004223 hold_slack_ns=-0.00513 ...
+    SIGNOFF FAIL kaunas_rcb_1100 (not signed off): 27 passed; failed: slack, record; ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - release 1.2 (r13) at 1.0 GHz
+     - grade g3 at 909 ps
+   * - setup WNS at SS
+     - 0
+     - +9.4 ps
+     - -4.2 ps, one endpoint (``u_pos.s2_lane_row[24]`` to ``g_lane[8].u_lane.pos_q[9]``)
+   * - hold WNS
+     - 0
+     - +6.6 ps at FF
+     - -5.1 ps at FF (-1.2 ps at SS), one endpoint (``u_uci.g_word[0].out_data[52]`` to ``g_bank[0].u_bank.station_data[52]``)
+   * - port register from the ``clk`` mean, SS / TT / FF
+     - 50 ps, 45.45 ps for the grade
+     - 47.0 / 31.1 / 21.9 ps
+     - 34.2 / 21.6 / 19.9 ps
+   * - clock-pin slew at TT
+     - 60 ps
+     - 52.9 ps
+     - 44.3 ps
+   * - static IR drop, VDD / VSS
+     - 3%, 2.4% for the grade
+     - 2.56% / 2.47%
+     - 1.77% (12.4 mV) / 1.84% (12.9 mV), at UL-SCH banks 15 and 13
+   * - power, workload at TT
+     - estimate
+     - 167.4 mW
+     - 185.8 mW
+   * - lane rate, write and drain latency
+     - 980, 9, 8
+     - 1000, 9, 7
+     - 1000, 9, 7
+   * - SLVT share
+     - 28%
+     - 1.36%
+     - 7.64% of 119,245 cells
+
+The drop analysis of our own had estimated 12.4 and 12.9 mV for this grid. The record check fails because ``runs/signoff.csv`` has no figures of the grade yet, which only a release run writes. Both failures stand in ``signoff/pending``. DRC, LVS, routing, equiv, rtl, crossings, bench, coverage, mutants, gatesim, electrical, sdc, constrained and the goals pass.
+
+The two misses are what the ECO stage's whole-block route left after the Vt swaps had no cell left to swap. The next step is a repair stage on the routed database that sizes or buffers these two paths and routes only the nets it changes, as the functional ECO of release 1.2 does.
+
+Own checks on g3's final database and views, run by hand in the order of ``scripts/signoff.sh``, with the logs in ``build/signoff-logs/grade``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift through every chain (``scripts/scan_shift.py`` on ``6_final.v``)
+     - PASS, chain 0 1,511 ``hclk`` flops, chains 1 to 15 1,039 to 1,049 ``clk`` flops
+   * - SLVT share (``scripts/check_vt.py``)
+     - PASS, 7.64% of 119,245 cells
+   * - pin order and scan targets (``scripts/check_floorplan.py``)
+     - PASS, 0 failed
+   * - clock report with the grade's constraints (``scripts/clock_report.py``)
+     - PASS; ``clk`` registers 297.1 to 372.0 ps at SS (mean 322.8 ps), 165 clock gates
+   * - views present and LEF against the database (``make grade-views``)
+     - PASS, 11 views, 0 pin faults
+   * - LEF size and pins against release 1.2's abstract (``scripts/compare_lef_pins.py``)
+     - PASS, 496 pins equal; seen failing on a pin moved by one track and on a renamed pin
+   * - four-state check on the patched RTL (``scripts/xcheck.sh``)
+     - PASS
+   * - timing models against flat timing at SS, TT and FF (``make views-timing``)
+     - PASS, 0 failures; worst output arc 1.71 ps short of flat timing (``ldpc_data[78]``, SS)
+   * - latency table on the RTL and the grade's netlist (``make views-latency``)
+     - PASS, every bank 9 cycles, drains 7 (LDPC) and 3 (UCI) on both
+
+.. figure:: img/grade_g3_final.png
+
+   Run g3, final layout with its wires.
+
+These checks ran by hand, not in one ``make signoff`` run, and the views carry ``commit 4e43786 with changes`` because the records were not committed when they were written. A first run of the latency table beside the timing models failed on a stamp file that both makes wrote at once (``rm: cannot remove 'build/flow/stamps/rtl/rcb_pkg.sv.sha1.new'``); run alone it passed. ``make signoff`` runs them one after the other.
+
+A run of ``signoff run signoff/kaunas_rcb_1100.toml --only lock,slack,record`` with the two pending rows ends ``SIGNOFF PARTIAL`` with slack and record open.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of ``ea9a458`` with an empty build folder and HOME passed: 18 passed, 0 failed, in about 14 minutes, with the grade's lock, design and bench at 909 ps among them (``design 14 of 14``, ``bench 16 of 16``). The grade's flow to placement is not in CI: placement alone took about 7 minutes, and CI is at 14 minutes without it. ``make signoff`` builds the grade from synthesis.

@@ -186,3 +186,43 @@ Every run that decided something, newest last. Placement runs take their timing 
      - 0 violations after the fourth pass; 217 nets rerouted by sign-off's frozen count, 24 with other shapes
      - not recorded
      - :doc:`eco`
+   * - grade g0
+     - ``3fede9e``, r13's routed database of release 1.2 at 909 ps
+     - timing only (sign-off parasitics, SS)
+     - -81.6
+     - -64,039
+     - not timed
+     - routed in r13
+     - routed in r13
+     - 4,042 endpoints below +91 ps
+     - :doc:`grade`
+   * - grade g1
+     - ``3fede9e``
+     - detailed placement
+     - -4.4
+     - -51
+     - -10.2
+     - not routed
+     - not routed
+     - 112,757 placed cells
+     - :doc:`grade`
+   * - grade g2
+     - ``441b374`` (clock gates split)
+     - clock tree, flow's timer
+     - -45.4
+     - -6,889
+     - not read
+     - not routed
+     - not routed
+     - 712 endpoints below 0
+     - :doc:`grade`
+   * - grade g3
+     - ``2bd84a7`` to ``ea9a458`` (SLVT tree, 45 ps margin)
+     - GDS, sign-off of the grade
+     - -4.2 (sign-off)
+     - -4.2
+     - -5.1 (FF)
+     - 0
+     - 0 router violations, DRC passes
+     - 119,245 final cells, 16,610 um2 of cell area
+     - :doc:`grade`

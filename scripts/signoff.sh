@@ -4,7 +4,7 @@ cd "$(dirname "$0")/.."
 
 BUILD=${BUILD:-build/flow}
 JOBS=${JOBS:-8}
-GRADE_RELEASE="1.3, speed grade 1100 MHz (kaunas_rcb_1100)"
+GRADE_RELEASE="1.3 speed grade 1100 MHz, level kaunas_rcb_1100"
 LOGS=build/signoff-logs
 
 passed=0
@@ -137,6 +137,8 @@ if [[ " $LEVELS " == *" grade "* ]]; then
   make grade-final grade-views BUILD="$BUILD" ${MAKE_ARGS:-} > "$LEVEL_LOGS/flow.log" 2>&1
   record "grade: flow to GDS and hand-off views" $? "$LEVEL_LOGS/flow.log"
   judge signoff/kaunas_rcb_1100.toml design_1100.json
+  check "LEF size and pins equal to release 1.2's" lef_release.log '^PASS$' \
+    python3 scripts/compare_lef_pins.py runs/grade/release_1.2.lef "$VIEWS_DIR/kaunas_rcb.lef"
 fi
 
 for name in $LEVELS; do
