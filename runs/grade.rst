@@ -1,7 +1,7 @@
 Speed grade 1100 MHz
 ====================
 
-The grade is release 1.2 with ``clk`` at 909 ps on the released footprint (Specification, Speed grade 1100 MHz). Its flow is the release's stages under ``flow/config_1100.mk`` in the flow variant ``g1100``, started by ``make grade-place`` and the other ``grade-*`` targets, and it synthesises the patched copy of the RTL with ABC's delay target at 909 ps. Every run here used 8 threads. Release 1.1's and 1.2's inputs are unchanged by the grade: ``git diff 1d59c01`` over ``rtl/``, ``tb/``, ``eco/``, ``design.json``, ``flow/constraints/kaunas_rcb.sdc``, ``flow/config.mk`` and the release's flow scripts is empty, and the Makefile only gains the line that includes ``flow/grade.mk``.
+The grade is release 1.2 with ``clk`` at 909 ps on the released footprint (Specification, Speed grade 1100 MHz). Its flow is the release's stages under ``flow/config_1100.mk`` in the flow variant ``g1100``, started by ``make grade-place`` and the other ``grade-*`` targets, and it synthesises the patched copy of the RTL with ABC's delay target at 909 ps. Every run here used 8 threads. Release 1.1's and 1.2's inputs are unchanged by the grade: at ``bffdcdb``, ``git diff 1d59c01`` over ``rtl/``, ``tb/``, ``eco/``, ``design.json``, ``flow/constraints/kaunas_rcb.sdc``, ``flow/config.mk``, ``flow/kaunas_rcb.pins``, ``flow/views.mk``, every flow script that the release runs and the release's sign-off configurations is empty, and the Makefile only gains the line that includes ``flow/grade.mk``. ``scripts/signoff.sh``, ``scripts/ci.sh`` and ``scripts/clock_report.py`` changed, to run the grade beside the release, without changing what they run for it.
 
 Run g0: release 1.2 timed at 909 ps
 -----------------------------------

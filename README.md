@@ -2,37 +2,37 @@
 
 Kaunas-RCB is the PUSCH repetition type-B soft combiner with UCI-on-PUSCH extraction for a 5G base-station baseband. It takes sixteen descrambled 8-bit LLRs a cycle from the demapper, works out the actual repetition, redundancy version and resource element of each, separates HARQ-ACK and CSI from UL-SCH, and accumulates every soft bit with saturation into its circular-buffer position in sixteen two-port UL-SCH banks and four UCI banks. The LDPC decoder drains 128 bits a cycle and the UCI decoder 64. It is one flat ASAP7 block, `kaunas_rcb`, at 1.0 GHz.
 
-![routed layout, run r12](runs/img/final_r12_small.png)
+![routed layout of release 1.2, run r13](runs/img/eco_r13_small.png)
 
-Release 1.2 is handed over from run r13 and is **signed off**. It is release 1.1 with one change, made as a functional ECO on release 1.1's routed database: the STATUS busy bits of a context hold one value while a commit waits for a drain of that context. Run r13, `make signoff` in a fresh clone whose build folder started empty, rebuilt release 1.1 (`SIGNOFF PASS`, 28 checks, r12's figures) and then made the ECO (`SIGNOFF PASS`, 29 checks, among them frozen, equiv and rtl against the patched design, and the plan's goals of at most 12 added cells and 40 rerouted nets: 8 and 24). Every own check passes on both. The release note is [doc/release.rst](doc/release.rst), and the record of the ECO is [runs/eco.rst](runs/eco.rst).
+Release 1.2 is handed over from run r13 and is **signed off**; the picture is its final layout. It is release 1.1 with one change, made as a functional ECO on release 1.1's routed database: the STATUS busy bits of a context hold one value while a commit waits for a drain of that context. Run r13, `make signoff` in a fresh clone whose build folder started empty, rebuilt release 1.1 (`SIGNOFF PASS`, 28 checks, r12's figures) and then made the ECO (`SIGNOFF PASS`, 29 checks, among them frozen, equiv and rtl against the patched design, and the plan's goals of at most 12 added cells and 40 rerouted nets: 8 and 24). Every own check passes on both. The release note is [doc/release.rst](doc/release.rst), and the record of the ECO is [runs/eco.rst](runs/eco.rst).
 
 Release 1.1 (run r12) is signed off too; release 1.0 (run r11) was not, on one scan port register outside the clock window.
 
-A faster speed grade, release 1.3, is being closed: release 1.2's function with `clk` at 909 ps (1100 MHz) on the same outline, pins, M9 straps and macros, as the level `kaunas_rcb_1100` (specification, Speed grade 1100 MHz). It is not signed off yet. Its record is [runs/grade.rst](runs/grade.rst).
+A faster speed grade, release 1.3, is being closed: release 1.2's function with `clk` at 909 ps (1100 MHz) on the same outline, pins, M9 straps and macros, as the level `kaunas_rcb_1100` (specification, Speed grade 1100 MHz). It is not signed off yet. Its first full run, g3, ends `SIGNOFF FAIL` with 27 checks passing and slack failing by 4.2 ps (setup) and 5.1 ps (hold) on one endpoint each, and record failing because no release run has recorded the grade's figures. Both stand in `signoff/pending`. Its record is [runs/grade.rst](runs/grade.rst).
 
 ## Targets and results
 
 The figures of release 1.1 are from run r12, made by `make signoff` with `SIGNOFF_ARGS=--record` in a fresh clone at 8 threads, which started from r11's synthesis and floorplan results; release run r13 rebuilt release 1.1 from empty build folders at `1d59c01` with the same figures. The column of release 1.2 is from r13's ECO. `runs/signoff.csv` holds the recorded figures of both runs and both levels. Runs are in [runs/runs.rst](runs/runs.rst), the record of the closure in [runs/closure.rst](runs/closure.rst) and that of the ECO in [runs/eco.rst](runs/eco.rst).
 
-| target | specification | release 1.1, r12 (r13 the same) | release 1.2, r13 | source |
-|---|---|---|---|---|
-| core clock, SS 0.63 V 100 C, OCV 5% | 1.0 GHz | setup WNS +9.4 ps in func, every endpoint met | +9.4 ps | sign-off slack |
-| hold | met at every corner | +7.3 ps at FF in func and shift (`in_llr[124]` to its lane register) | +6.6 ps at FF, the same path | sign-off slack |
-| lane rate, UL-SCH alone | 980 per mille or more | 1000 | 1000 | bench `workload` |
-| input to bank write, every bank | at most 9 cycles, one latency | 9 on all 16 UL-SCH and 4 UCI banks | 9 on all 20 banks | bench, `scripts/latency_table.py` |
-| drain request to output | at most 8 cycles | 7 (LDPC), 3 (UCI) | 7 (LDPC), 3 (UCI) | bench, `scripts/latency_table.py` |
-| outline | fixed at RTL freeze from 46%, about 1.6:1 | 263.196 x 164.160 um core, die 45,071 um2 | unchanged (frozen) | sign-off goals |
-| standard cells | about 50,000 (corrected in the specification, Size) | 115,115 after synthesis, 117,106 final | 114,500 after synthesis of the patched RTL, 117,113 final | sign-off size |
-| SLVT share | at most 28% of cells | 1.36% of 117,106 | 1.36% of 117,113 | `scripts/check_vt.py` |
-| static IR drop | at most 3% per rail | 2.56% (VDD), 2.47% (VSS) | 2.56% (VDD), 2.47% (VSS) | sign-off ir |
-| power, workload at TT | estimate | 167.4 mW (138.0 mW in the macros) | 167.4 mW | sign-off power |
-| clock-pin slew at TT | at most 60 ps | 52.9 ps | 52.9 ps | sign-off clocks |
-| port registers from the clock mean | 50 ps on `clk` | 47.1 ps at SS, 31.1 ps at TT, 21.9 ps at FF (`uci_data[53]`); `hclk` 21.0 ps (limit 125) | 47.0 ps at SS, 31.1 ps at TT, 21.9 ps at FF (`uci_data[53]`); `hclk` 21.0 ps | sign-off clocks |
-| slew, capacitance, port buffers | Liberty and SDC limits | met, every port buffered | met | sign-off electrical |
-| DRC, LVS, routing | clean | 0 markers, 0 router violations | 0 markers, 0 router violations | sign-off drc, lvs, routing |
-| RTL against the final netlist | equal | 6 of 6 items proved | 6 of 6 items proved against the patched RTL | sign-off rtl |
-| pins in the neighbours' order | pin-order file | every pin on its edge in file order, LEF equal to the database | unchanged (frozen), LEF equal to the database | `scripts/check_floorplan.py`, `scripts/check_lef_pins.py` |
-| scan | 16 chains, each in one domain | 1,511 flops on hclk, 1,039 to 1,048 on clk, every chain end on an ungated flop, all shift through | chain 10 has 1,046 flops with the two new ones, all shift through | `scripts/scan_shift.py` |
+| target | specification | release 1.1, r12 (r13 the same) | release 1.2, r13 | 1100 MHz grade, run g3 (not signed off) | source |
+|---|---|---|---|---|---|
+| core clock, SS 0.63 V 100 C, OCV 5% | 1.0 GHz | setup WNS +9.4 ps in func, every endpoint met | +9.4 ps | 909 ps: setup WNS -4.2 ps on 1 endpoint (pending) | sign-off slack |
+| hold | met at every corner | +7.3 ps at FF in func and shift (`in_llr[124]` to its lane register) | +6.6 ps at FF, the same path | -5.1 ps at FF on 1 endpoint (pending) | sign-off slack |
+| lane rate, UL-SCH alone | 980 per mille or more | 1000 | 1000 | 1000 (bench at 909 ps) | bench `workload` |
+| input to bank write, every bank | at most 9 cycles, one latency | 9 on all 16 UL-SCH and 4 UCI banks | 9 on all 20 banks | 9 on all 20 banks | bench, `scripts/latency_table.py` |
+| drain request to output | at most 8 cycles | 7 (LDPC), 3 (UCI) | 7 (LDPC), 3 (UCI) | 7 (LDPC), 3 (UCI) | bench, `scripts/latency_table.py` |
+| outline | fixed at RTL freeze from 46%, about 1.6:1 | 263.196 x 164.160 um core, die 45,071 um2 | unchanged (frozen) | unchanged, LEF size and pins equal to release 1.2 | sign-off goals |
+| standard cells | about 50,000 (corrected in the specification, Size) | 115,115 after synthesis, 117,106 final | 114,500 after synthesis of the patched RTL, 117,113 final | 114,500 after synthesis, 119,245 final | sign-off size |
+| SLVT share | at most 28% of cells | 1.36% of 117,106 | 1.36% of 117,113 | 7.64% of 119,245 | `scripts/check_vt.py` |
+| static IR drop | at most 3% per rail | 2.56% (VDD), 2.47% (VSS) | 2.56% (VDD), 2.47% (VSS) | 1.77% (VDD), 1.84% (VSS), grade limit 2.4% | sign-off ir |
+| power, workload at TT | estimate | 167.4 mW (138.0 mW in the macros) | 167.4 mW | 185.8 mW | sign-off power |
+| clock-pin slew at TT | at most 60 ps | 52.9 ps | 52.9 ps | 44.3 ps | sign-off clocks |
+| port registers from the clock mean | 50 ps on `clk` | 47.1 ps at SS, 31.1 ps at TT, 21.9 ps at FF (`uci_data[53]`); `hclk` 21.0 ps (limit 125) | 47.0 ps at SS, 31.1 ps at TT, 21.9 ps at FF (`uci_data[53]`); `hclk` 21.0 ps | 45.45 ps for the grade: 34.2 ps at SS, 21.6 ps at TT, 19.9 ps at FF; `hclk` 29.1 ps | sign-off clocks |
+| slew, capacitance, port buffers | Liberty and SDC limits | met, every port buffered | met | met | sign-off electrical |
+| DRC, LVS, routing | clean | 0 markers, 0 router violations | 0 markers, 0 router violations | 0 markers, 0 router violations | sign-off drc, lvs, routing |
+| RTL against the final netlist | equal | 6 of 6 items proved | 6 of 6 items proved against the patched RTL | 6 of 6 items proved against the patched RTL | sign-off rtl |
+| pins in the neighbours' order | pin-order file | every pin on its edge in file order, LEF equal to the database | unchanged (frozen), LEF equal to the database | every pin in file order, LEF equal to release 1.2 | `scripts/check_floorplan.py`, `scripts/check_lef_pins.py` |
+| scan | 16 chains, each in one domain | 1,511 flops on hclk, 1,039 to 1,048 on clk, every chain end on an ungated flop, all shift through | chain 10 has 1,046 flops with the two new ones, all shift through | 1,511 flops on hclk, 1,039 to 1,049 on clk, all shift through | `scripts/scan_shift.py` |
 
 ## RTL freeze
 
@@ -40,7 +40,7 @@ The RTL was frozen at commit `319827d`. Its synthesis gave 13,306.0 um2 of stand
 
 ## Status
 
-The figures below name their run. Commit `1d59c01` holds the build inputs of release run r13, and the commit that records r13 holds its figures; `5172a05` holds those of r12.
+The figures below name their run. Commit `1d59c01` holds the build inputs of release run r13, and the commit that records r13 holds its figures; `5172a05` holds those of r12. The grade's column is from run g3, built by the grade's make targets from commits `2bd84a7` to `ea9a458` (flow inputs unchanged between them from CTS on) and signed off at `ea9a458`; commit `bffdcdb` records it. It was not a release run: the build folder held the grade's earlier runs, and the own checks ran by hand.
 
 Closed:
 - Specification, interface and design review (R1 to R14, S1 to S6, I1 to I7) in `doc/`. The specification's Size section gives the measured cells per unit and the cost of 12 lanes (I5).
@@ -56,6 +56,17 @@ Closed:
 - The incremental route: r10's failure came from track assignment over the guides of all 116,900 kept nets; the kept clock nets' rule gave false spacing violations; the router's later passes clear the last few; and the kept clock nets get their own wires back after the route (Functional ECO of release 1.2, in the run records). In r13 it routed 24 nets in three attempts (35 minutes, 38.4 GB) with no violation.
 - Release 1.2: run r13's ECO ends `SIGNOFF PASS` with 29 checks, among them frozen (ports, pins, pin order, outline, placement), equiv and rtl against the patched design, slack, clocks and the goals (8 cells added, 24 nets rerouted). Every own check passes, the scan chains shift through the two new flops, and the views in `build/views` carry `VERSION` 1.2. The worst port register (47.0 ps at SS) and clock-pin slew (52.9 ps) stay at their release 1.1 values.
 - `make signoff` builds release 1.1 and the ECO and signs off both levels. `signoff run --release` on r13's build ends `SIGNOFF PASS` for both levels, with 30 checks (ECO) and 29 (release 1.1). CI (`make ci`) also runs the busy-bit test and the ECO's bench, coverage and mutants; commits `99c24e6` and `11402da` ran it in a fresh clone with an empty build folder and an empty HOME: 17 passed, 0 failed, in 13 and 12 minutes. The commits after them change only records and documents.
+
+Closed for the 1100 MHz grade:
+- Its requirements in the specification (Speed grade 1100 MHz), its floorplan, clocking and grid in the floorplan note, the review findings G1 to G8 in the design review, and the locked limits, level, constraints at 909 ps and sign-off configuration. Release 1.1's and 1.2's inputs are unchanged (`git diff 1d59c01` over them is empty).
+- The endpoint list of release 1.2's routed database at 909 ps by unit and path class (4,042 endpoints below +91 ps, worst -81.6 ps) and the plan per class, in the run record.
+- The grade's flow to GDS (`make grade-final`): synthesis at 909 ps, the grid with M8 at 10.8 um and M7 straps over the UCI banks (IR 1.77% and 1.84% against 2.4%), clock gates split into groups of nearby registers, an SLVT tree and a 45 ps repair margin. In g3 every port register is within 34.2 ps of the mean at SS (45.45 ps) and clock-pin slew is 44.3 ps.
+- Own checks on g3: scan shift, SLVT share, pin order, clock report, views, LEF against the database and against release 1.2's abstract, timing models, latency table and the four-state check all pass. CI runs the grade's lock and bench at 909 ps.
+
+Open for the 1100 MHz grade:
+- Setup -4.2 ps (SS) and hold -5.1 ps (FF), one endpoint each, after the ECO stage's whole-block route and its Vt swaps. A repair stage on the routed database with an incremental route of the changed nets is next.
+- No release run of 1.3 yet, so no recorded figures (sign-off's record check fails), no views with a clean `VERSION` and no release note.
+- The grade's flow to placement is not in CI (about 7 minutes more); `make signoff` builds it.
 
 Open:
 - Two sign-off figures pass with little room: the worst port register (`uci_data[53]`) is 3.0 ps inside the 50 ps window at SS in release 1.2 (2.9 ps in 1.1), and clock-pin slew is 52.9 ps against 60 ps at TT.
@@ -73,7 +84,7 @@ The test command is `make ci`. `.ci/run` calls it.
 
 | command | what it does |
 |---|---|
-| `make ci` | model checks, case check, four-state check, the busy-bit test, sign-off function checks with coverage for release 1.1 and the ECO, flow to placement, floorplan targets, SLVT share, scan shift, early sign-off |
+| `make ci` | model checks, case check, four-state check, the busy-bit test, sign-off function checks with coverage for release 1.1 and the ECO, the grade's lock and bench at 909 ps, flow to placement, floorplan targets, SLVT share, scan shift, early sign-off |
 | `make` | everything up to GDS and the hand-off views in `build/views` (about 3 hours at 8 threads, 41 GB at each detailed route; r12 took 2 hours 15 minutes from placement to the final database) |
 | `make signoff` | release 1.1, the ECO of 1.2 and the 1100 MHz grade to GDS and their views (`build/views-1.1`, `build/views`, `build/views-1100`), then `signoff run` and the own checks on every level and the busy-bit test on the ECO netlist (`scripts/signoff.sh`; `LEVELS=eco` or `LEVELS=grade` judges one level alone; at 8 threads r13 took 1 hour 18 minutes to release 1.1's detailed route and about 3 hours 10 minutes for the rest) |
 | `make grade-place`, `grade-cts`, `grade-grt`, `grade-route`, `grade-final`, `grade-views` | the 1100 MHz grade's flow (variant `g1100`) to that stage, its views in `build/views-1100` |
