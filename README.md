@@ -73,7 +73,7 @@ Open:
 - The whole-block ECO route of release 1.1 moved setup by -26.5 ps in r12, which the Vt-swap stage took back. The functional ECO of 1.2 is routed incrementally; its whole-block fallback ran only in trial e1.
 - No timing repair that adds cells follows the ECO's route; Vt swaps were enough in r13 (7 swaps, setup -0.1 to +4.7 ps in the flow's view).
 - Cell count is about twice the estimate of 50,000 (I5, corrected in the specification). Input rate while an LDPC drain streams is 520 per mille (I4, bench `harq`). In release 1.1 the STATUS busy bits read 0 or 1 at random while a commit waits for a drain of its own context (I7, changed in 1.2). The hclk chain has 1,511 flops and the clk chains 1,039 to 1,048, against about 900 in the specification.
-- Repeated code found by the duplicates tool: `scripts/unit_sizes.tcl` repeats the libraries and cell lists of `flow/synth.tcl`, `flow/port_lift.tcl` repeats the clock-mean loop of `flow/port_skew.tcl`, and `flow/eco_vt.tcl` opens like `flow/eco.tcl` (loading the database and the constraints). `flow/check_pins.py` repeats part of `scripts/check_floorplan.py`. The ECO's synthesis rule has the shape of the frozen one, `flow/eco_patch.tcl` legalises as `flow/eco.tcl` does, and `flow/eco_patch_route.tcl` handles DRT-1231 as `flow/eco_route.tcl` does. The frozen scripts stay as they are, so the shared parts are not factored out.
+- Repeated code found by the duplicates tool: `scripts/unit_sizes.tcl` repeats the libraries and cell lists of `flow/synth.tcl`, `flow/port_lift.tcl` repeats the clock-mean loop of `flow/port_skew.tcl`, and `flow/eco_vt.tcl` opens like `flow/eco.tcl` (loading the database and the constraints). `flow/check_pins.py` repeats part of `scripts/check_floorplan.py`. The ECO's synthesis rule has the shape of the frozen one, `flow/eco_patch.tcl` legalises as `flow/eco.tcl` does, and `flow/eco_patch_route.tcl` handles DRT-1231 as `flow/eco_route.tcl` does. The frozen scripts stay as they are, so the shared parts are not factored out. The grade repeats the release in three places that the duplicates tool lists: `flow/pdn_1100.tcl` is `flow/pdn.tcl` with M8 at half the pitch and a grid of its own for the UCI banks, `flow/grade.mk` has the shape of the release's stage rules, and `scripts/compare_lef_pins.py` prints its faults as `scripts/check_lef_pins.py` does. Its constraints and sign-off configuration repeat the release's with the grade's period. Sharing them would change release 1.x's inputs, which stay as they are.
 - The scan-shift simulation has no delays and no capture cycle.
 
 ## Build and test
