@@ -301,4 +301,4 @@ A run of ``signoff run signoff/kaunas_rcb_1100.toml --only lock,slack,record`` w
 CI
 --
 
-``.ci/run`` in a fresh clone of ``ea9a458`` with an empty build folder and HOME passed: 18 passed, 0 failed, in about 14 minutes, with the grade's lock, design and bench at 909 ps among them (``design 14 of 14``, ``bench 16 of 16``). The grade's flow to placement is not in CI: placement alone took about 7 minutes, and CI is at 14 minutes without it. ``make signoff`` builds the grade from synthesis.
+``.ci/run`` in fresh clones of ``ea9a458`` and ``aa50c5f`` with an empty build folder and HOME passed both times: 18 passed, 0 failed, in about 14 minutes, with the grade's lock, design and bench at 909 ps among them (``design 14 of 14``, ``bench 16 of 16``). The grade's flow to placement is not in CI: placement alone took about 7 minutes, and CI is at 14 minutes without it. ``make signoff`` builds the grade from synthesis.
