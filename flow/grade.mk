@@ -101,9 +101,50 @@ $(GRADE_RESULTS)/5_5_rerouted.odb: $(GRADE_RESULTS)/5_4_eco.odb $(call stamp,flo
 $(GRADE_RESULTS)/5_5_rerouted.spef: $(GRADE_RESULTS)/5_5_rerouted.odb $(call stamp,flow/eco_extract.tcl)
 	$(GRADE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract
 
-$(GRADE_RESULTS)/5_route.odb: $(GRADE_RESULTS)/5_5_rerouted.odb $(GRADE_RESULTS)/5_5_rerouted.spef \
+$(GRADE_RESULTS)/5_5_vt.odb: $(GRADE_RESULTS)/5_5_rerouted.odb $(GRADE_RESULTS)/5_5_rerouted.spef \
   $(call stamp,flow/eco_vt.tcl)
 	$(GRADE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt
+	mv $(GRADE_RESULTS)/5_route.sdc $(GRADE_RESULTS)/5_5_vt.sdc
+	mv $(GRADE_RESULTS)/5_route.odb $@
+
+# REPAIR ON THE ROUTED DATABASE
+# What the Vt swaps leave below a small margin is sized and buffered
+# (flow/grade_repair.tcl), and only the changed nets are routed, beside the
+# kept wires (flow/eco_patch_route.tcl, at most five attempts, each taking up
+# the nets that the one before named), in a folder of its own (flow variant
+# g1100r), where the release ECO's extraction and Vt swaps then run again
+# under their own file names. Should all five attempts fail, the stage fails.
+GRADE_REPAIR      = $(BUILD)/results/asap7/kaunas_rcb/g1100r
+GRADE_REPAIR_ORFS = $(subst FLOW_VARIANT=g1100,FLOW_VARIANT=g1100r,$(GRADE_ORFS))
+
+$(GRADE_REPAIR)/5_3_vt.odb: $(GRADE_RESULTS)/5_5_vt.odb $(GRADE_RESULTS)/5_5_rerouted.spef
+	mkdir -p $(GRADE_REPAIR)
+	cp $(GRADE_RESULTS)/5_5_vt.sdc $(GRADE_REPAIR)/5_3_vt.sdc
+	cp $(GRADE_RESULTS)/5_5_rerouted.spef $(GRADE_REPAIR)/5_3_vt.spef
+	cp $(GRADE_RESULTS)/5_5_vt.odb $@
+
+$(GRADE_REPAIR)/5_4_eco.odb: $(GRADE_REPAIR)/5_3_vt.odb $(call stamp,flow/grade_repair.tcl)
+	$(GRADE_REPAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grade_repair.tcl RUN_LOG_NAME_STEM=5_4_repair
+
+$(GRADE_REPAIR)/5_5_rerouted.odb: $(GRADE_REPAIR)/5_4_eco.odb $(call stamp,flow/eco_patch_route.tcl)
+	rm -f $(GRADE_REPAIR)/5_5_rerouted_nets.txt
+	for attempt in $(ECO_ROUTE_ATTEMPTS); do \
+	  $(GRADE_REPAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch_route.tcl \
+	    RUN_LOG_NAME_STEM=5_4_repair_route_$$attempt ECO_FROM=5_4_eco ECO_TO=5_5_rerouted && exit 0; \
+	done; \
+	echo "Repair: the incremental route failed $(words $(ECO_ROUTE_ATTEMPTS)) times"; exit 1
+
+$(GRADE_REPAIR)/5_5_rerouted.spef: $(GRADE_REPAIR)/5_5_rerouted.odb $(call stamp,flow/eco_extract.tcl)
+	$(GRADE_REPAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract
+
+$(GRADE_REPAIR)/5_route.odb: $(GRADE_REPAIR)/5_5_rerouted.odb $(GRADE_REPAIR)/5_5_rerouted.spef \
+  $(call stamp,flow/eco_vt.tcl)
+	$(GRADE_REPAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt
+
+# The final stages read the repaired database in the grade's own folder.
+$(GRADE_RESULTS)/5_route.odb: $(GRADE_REPAIR)/5_route.odb
+	cp $(GRADE_REPAIR)/5_route.sdc $(GRADE_RESULTS)/5_route.sdc
+	cp $< $@
 
 grade-eco: $(GRADE_RESULTS)/5_route.odb
 

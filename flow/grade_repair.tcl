@@ -1,0 +1,179 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_vt.odb 5_3_vt.sdc
+set block [ord::get_db_block]
+set results $::env(RESULTS_DIR)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# REPAIR AFTER THE VT SWAPS
+# The grade's database after the release ECO, its whole-block route and the
+# Vt swaps, in the grade's repair folder. In run g3 the swaps left one setup
+# endpoint at -4.2 ps and one hold endpoint at -5.1 ps, with no cell left to
+# swap. This stage sizes and buffers the endpoints below a small margin,
+# moves only the new and resized cells, and takes the wires off the nets
+# that changed. The release ECO's incremental route (flow/eco_patch_route.tcl)
+# then routes those nets beside the kept wires, as in release 1.2's ECO.
+# The margins are small so that the edit stays small: the route of a few
+# nets moves slack by a few picoseconds, and the route of many (the 381 of
+# the release ECO's repair in trial g4a) did not converge.
+set repair_setup_margin 5
+set repair_hold_margin 5
+
+# EXTRACTED PARASITICS
+# The Vt swaps changed no wire, so the extraction before them stands.
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/5_3_vt.spef
+}
+
+proc repair_summary {stage} {
+  set setup [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]
+  set hold [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack] 0] slack]
+  set below_setup [llength [find_timing_paths -path_delay max -group_path_count 100000 \
+    -slack_max $::repair_setup_margin]]
+  set below_hold [llength [find_timing_paths -path_delay min -group_path_count 100000 \
+    -slack_max $::repair_hold_margin]]
+  puts "Repair $stage: setup [format %.1f $setup] ps ($below_setup endpoints below\
+    $::repair_setup_margin ps), hold [format %.1f $hold] ps ($below_hold endpoints below\
+    $::repair_hold_margin ps)"
+}
+repair_summary before
+report_checks -path_delay max -group_path_count 3 -fields {slew cap} -digits 1 \
+  > $::env(REPORTS_DIR)/repair_setup_before.rpt
+report_checks -path_delay min -group_path_count 3 -fields {slew cap} -digits 1 \
+  > $::env(REPORTS_DIR)/repair_hold_before.rpt
+
+# STATE BEFORE THE REPAIRS
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+# Filler cells are left out: they are taken out for the route and put back
+# after it.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} continue
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set pins_before([$net getName]) [net_pins $net]
+}
+
+# REPAIRS
+# Setup repair sizes cells and swaps pins and flavours, but adds and removes
+# no buffer and clones no gate: on g3's database the first buffering move
+# stopped with RSZ-0074 (the global route of a net that the release ECO had
+# changed reached 1 of its 4 pins), as the guides after the whole-block route
+# are the ECO's incremental ones.
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $repair_setup_margin -skip_gate_cloning \
+  -skip_buffer_removal -skip_buffering -verbose
+repair_timing -hold -hold_margin $repair_hold_margin -verbose
+
+# LEGALISATION
+# Untouched cells are locked, so only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# CHANGED NETS
+# A net whose pins changed, or whose cells moved or changed size, loses its
+# wires and is listed for the incremental route. A Vt change keeps the
+# cell's size and pins, so its nets keep their wires.
+proc base_master {name} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $name {} base
+  return $base
+}
+set changed [dict create]
+set new_cells 0
+set resized 0
+set vt_changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists before($name)]} {
+    incr new_cells
+  } else {
+    lassign $before($name) old_master old_location
+    set master [[$inst getMaster] getName]
+    if {$old_location eq [$inst getLocation] && $old_master eq $master} continue
+    if {$old_location eq [$inst getLocation] && [base_master $old_master] eq [base_master $master]} {
+      incr vt_changed
+      continue
+    }
+    incr resized
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} {
+    dict set changed $name 1
+  }
+}
+set removed 0
+foreach name [array names before] {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    dict unset changed $name
+  } elseif {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+# The resizer also leaves nets without wires whose pins are as before (in
+# trial g4b four, beside pin swaps that it took back). The incremental route
+# keeps only wired nets, so those are routed too.
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL" || [dict exists $changed [$net getName]]} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  dict set changed [$net getName] 1
+  incr unwired
+}
+set file [open $results/5_4_eco_nets.txt w]
+puts $file [join [lsort [dict keys $changed]] \n]
+close $file
+puts "Repair edits: $new_cells new cells, $resized resized or moved, $vt_changed Vt changes,\
+  $removed removed, [dict size $changed] nets to route ($unwired of them without wires\
+  but with the same pins)"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![llength [$net getGuides]]} {
+    error "Repair: $name has no route guides"
+  }
+}
+repair_summary after
+
+orfs_write_db $results/5_4_eco.odb
+orfs_write_sdc $results/5_4_eco.sdc
