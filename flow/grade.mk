@@ -108,8 +108,9 @@ $(GRADE_RESULTS)/5_5_vt.odb: $(GRADE_RESULTS)/5_5_rerouted.odb $(GRADE_RESULTS)/
 	mv $(GRADE_RESULTS)/5_route.odb $@
 
 # REPAIR ON THE ROUTED DATABASE
-# What the Vt swaps leave below a small margin is sized and buffered
-# (flow/grade_repair.tcl), and only the changed nets are routed, beside the
+# The registers at the end of setup paths below a margin take SLVT, hold
+# paths below a margin get buffers (flow/grade_repair.tcl), and only the
+# changed nets are routed, beside the
 # kept wires (flow/eco_patch_route.tcl, at most five attempts, each taking up
 # the nets that the one before named), in a folder of its own (flow variant
 # g1100r), where the release ECO's extraction and Vt swaps then run again

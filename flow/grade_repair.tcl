@@ -8,14 +8,14 @@ set_dont_use $::env(DONT_USE_CELLS)
 # REPAIR AFTER THE VT SWAPS
 # The grade's database after the release ECO, its whole-block route and the
 # Vt swaps, in the grade's repair folder. In run g3 the swaps left one setup
-# endpoint at -4.2 ps and one hold endpoint at -5.1 ps, with no cell left to
-# swap. This stage sizes and buffers the endpoints below a small margin,
-# moves only the new and resized cells, and takes the wires off the nets
-# that changed. The release ECO's incremental route (flow/eco_patch_route.tcl)
-# then routes those nets beside the kept wires, as in release 1.2's ECO.
-# The margins are small so that the edit stays small: the route of a few
-# nets moves slack by a few picoseconds, and the route of many (the 381 of
-# the release ECO's repair in trial g4a) did not converge.
+# endpoint at -4.2 ps and one hold endpoint at -5.1 ps, with no driving cell
+# left to swap. This stage swaps the registers at the end of the setup paths
+# below a margin to SLVT, which changes no wire, and buffers the hold paths
+# below a margin. Only the new cells move, and only the nets that changed
+# lose their wires. The release ECO's incremental route
+# (flow/eco_patch_route.tcl) then routes those nets beside the kept wires, as
+# in release 1.2's ECO. The route of few nets moves slack by little; that of
+# many (the 381 of the release ECO's repair, in trial g4a) did not converge.
 set repair_setup_margin 5
 set repair_hold_margin 5
 
@@ -64,16 +64,68 @@ foreach net [$block getNets] {
   set pins_before([$net getName]) [net_pins $net]
 }
 
+# ENDPOINT REGISTERS
+# The release's Vt swaps change the cells that drive a failing path, not the
+# register at its end. A scan flop in SLVT has a shorter setup time and the
+# same size and pins, so the swap needs no new wire: on g3's database it
+# took u_place.g_lane[8].u_lane.pos_q[9] from -3.3 to +1.1 ps after the
+# route of trial g4b, where sizing the path's OR5 gates up made it worse.
+# Every register whose D pin is below a larger margin than the repair's
+# (no wire changes) takes SLVT, if its setup slack improves and no hold path
+# through it falls below the hold margin (or, if one already was, falls
+# further).
+set register_margin 10
+proc register_hold {cell} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin is_register_clock]} continue
+    set slack [get_property $pin slack_min]
+    if {$slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+set ends {}
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -slack_max $register_margin] {
+  set end [get_property $path endpoint]
+  if {[get_property $end is_port]} continue
+  lappend ends [get_full_name $end]
+}
+set register_swaps 0
+foreach end [lsort -unique $ends] {
+  set pin [get_pins $end]
+  set cell [get_cells -of_objects $pin]
+  set inst [sta::sta_to_db_inst $cell]
+  set master [$inst getMaster]
+  if {![regexp {^((SDF|DFF)\S+)_ASAP7_75t_(L|R)$} [$master getName] match base]} continue
+  set swap [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+  if {$swap eq "NULL"} continue
+  set setup_before [get_property $pin slack_max]
+  set hold_before [register_hold $cell]
+  $inst swapMaster $swap
+  set setup_after [get_property $pin slack_max]
+  set hold_after [register_hold $cell]
+  if {$setup_after <= $setup_before || $hold_after < min($repair_hold_margin, $hold_before)} {
+    $inst swapMaster $master
+  } else {
+    incr register_swaps
+    puts "Repair: [get_full_name $cell] to SLVT, setup [format %.1f $setup_before] to\
+      [format %.1f $setup_after] ps, hold [format %.1f $hold_before] to [format %.1f $hold_after] ps"
+  }
+}
+puts "Repair: [llength [lsort -unique $ends]] register endpoints below $register_margin ps,\
+  $register_swaps registers to SLVT"
+repair_summary registers
+
 # REPAIRS
-# Setup repair sizes cells and swaps pins and flavours, but adds and removes
-# no buffer and clones no gate: on g3's database the first buffering move
-# stopped with RSZ-0074 (the global route of a net that the release ECO had
-# changed reached 1 of its 4 pins), as the guides after the whole-block route
-# are the ECO's incremental ones.
+# Hold only, with buffers on the hold paths. Setup is not repaired here with
+# moves that take wires off a net: in trial g4b, pin swaps on the failing
+# path read +7.2 ps with estimated wires on the changed nets and -3.3 ps once
+# they were routed and extracted, against -4.2 ps before. What the register
+# swaps leave below zero in setup stays for sign-off to show.
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin $repair_setup_margin -skip_gate_cloning \
-  -skip_buffer_removal -skip_buffering -verbose
 repair_timing -hold -hold_margin $repair_hold_margin -verbose
 
 # LEGALISATION
