@@ -369,7 +369,7 @@ Hand-off views
 Speed grade 1100 MHz
 --------------------
 
-The 1100 MHz grade (level ``kaunas_rcb_1100``, views in ``build/views-1100`` from ``make grade-views``) is a drop-in replacement for release 1.2 with ``clk`` at 909 ps. It is not signed off yet: its first full run, g3, misses setup by 4.2 ps at SS and hold by 5.1 ps at FF on one endpoint each (Speed grade 1100 MHz, in the run records). The figures below are g3's and will change with the repair that closes them.
+The 1100 MHz grade (level ``kaunas_rcb_1100``, views in ``build/views-1100`` from ``make grade-views``) is a drop-in replacement for release 1.2 with ``clk`` at 909 ps. It is release 1.3, signed off from release run r14 (Speed grade 1100 MHz, in the run records), and the figures below are r14's.
 
 The pins, their order, the outline, the M9 supply pins and the LEF abstract's size and pins are release 1.2's (``scripts/compare_lef_pins.py`` against release 1.2's abstract passes on all 496 pins). The port budgets in nanoseconds and the scan chains are unchanged. What changes for the chip is the following:
 
@@ -378,7 +378,7 @@ The pins, their order, the outline, the M9 supply pins and the LEF abstract's si
 
    * - item
      - release 1.2 (r13)
-     - grade g3
+     - release 1.3 (r14)
    * - ``clk`` period
      - 1.0 ns
      - 0.909 ns
@@ -400,4 +400,6 @@ The pins, their order, the outline, the M9 supply pins and the LEF abstract's si
 
 The chip must reach the block's ``clk`` pin 322.8 ps ahead of its neighbours' registers at SS, about 94 ps less than for release 1.2, because the grade's tree is built from SLVT buffers. The timing models pass the same comparison with flat timing as release 1.2's, with the worst output arc 1.71 ps short of flat timing (``ldpc_data[78]``, SS).
 
-The chip's grid carries the grade's current, 185.8 / 167.4 = 1.11 times the release's, so its drop from the bumps to the block's M9 pins rises to about 3.4 mV on ``VDD`` and 4.1 mV on ``VSS`` (estimate, scaled from the figures in Supplies and IR drop). With the block's own drop that gives about 15.8 mV (2.3%) on ``VDD`` and 17.0 mV (2.4%) on ``VSS`` from the bumps, within the 3%. The block's limit for the grade is 2.4% per rail, and g3 gives 1.77% and 1.84%.
+The chip's grid carries the grade's current, 185.8 / 167.4 = 1.11 times the release's, so its drop from the bumps to the block's M9 pins rises to about 3.4 mV on ``VDD`` and 4.1 mV on ``VSS`` (estimate, scaled from the figures in Supplies and IR drop). With the block's own drop that gives about 15.8 mV (2.3%) on ``VDD`` and 17.0 mV (2.4%) on ``VSS`` from the bumps, within the 3%. The block's limit for the grade is 2.4% per rail, and r14 gives 1.77% and 1.84%.
+
+Inside the block, setup at SS passes by 0.17 ps on one register path of the position generator (``u_place.g_lane[8].u_lane.pos_q[9]``), and hold by 5.4 ps at FF on an input path (``in_llr[50]`` to its lane register). Both paths are internal, so the chip's timing of the boundary does not change them, but a derate or supply beyond the specification's corners would reach them first.

@@ -1,6 +1,89 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is the 1100 MHz speed grade of release 1.2: the same function, outline, pins and pin order, M9 supply straps, macros and their placement, modes and scan, with ``clk`` at 909 ps (Specification, Speed grade 1100 MHz). Integration takes it as a drop-in replacement for release 1.2; only its timing and its supply current change at the boundary (Integration notes, Speed grade 1100 MHz). It is signed off at the level ``kaunas_rcb_1100``; the views come from run r14 (Speed grade 1100 MHz, in the run records), made by ``make signoff LEVELS=grade`` in a fresh clone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - version
+     - 1.3 (``VERSION`` in ``build/views-1100``: ``1.3 speed grade 1100 MHz, level kaunas_rcb_1100`` and the commit they were built from)
+   * - build inputs
+     - commit ``07eaa73``; the commits that record the release change only records and documents
+   * - layout run
+     - r14, from an empty build folder in one piece at 8 threads (3 hours 51 minutes)
+   * - sign-off verdict
+     - ``SIGNOFF PASS``, signed off: 27 checks pass (``signoff/kaunas_rcb_1100.toml``)
+   * - release run
+     - ``signoff run signoff/kaunas_rcb_1100.toml --release`` on r14's build: ``SIGNOFF PASS kaunas_rcb_1100: 28 passed`` under the release bars, ``record`` 19 of 19 items
+   * - releases 1.1 and 1.2
+     - unchanged and not rebuilt: ``git diff 1d59c01`` over their inputs is empty at ``07eaa73``
+
+What changed from 1.2
+~~~~~~~~~~~~~~~~~~~~~
+
+* RTL and bench: none. The grade synthesises release 1.2's patched RTL with ABC's delay target at 909 ps, and the bench runs unchanged with ``+period_ns=0.909``.
+* Constraints: ``clk`` at 909 ps; the port budgets in nanoseconds as released; the scan ports' functional budget 0.4 of the period, 363.6 ps (design review, G7).
+* Grid: M8 straps at 10.8 um and M7 straps at 5.4 um over the four UCI banks, below the unchanged M9 straps (Floorplan, Speed grade 1100 MHz).
+* Clock: clock gates with more than 128 registers, or with port registers among others, are split into copies by groups of nearby registers, and the ``clk`` tree is built from SLVT buffers. The ``clk`` mean insertion at SS is 322.8 ps, about 94 ps less than release 1.2's.
+* Cells: SLVT on the critical cones (7.65% of the cells), and after the routed ECO a repair stage that swaps two registers at the end of the worst setup paths to SLVT and adds one hold buffer, routed beside the kept wires.
+
+Figures of 1.3
+~~~~~~~~~~~~~~
+
+From r14's sign-off run and its release run::
+
+    PASS  slack        36 of 36 items passed, 491 s
+    PASS  clocks       16 of 16 items passed, 833 s
+    PASS  ir           2 of 2 items passed, 669 s
+    figures: ... power_mw=185.83 period_ns=0.909 setup_slack_ns=0.000174 hold_slack_ns=0.005441 ...
+    SIGNOFF PASS kaunas_rcb_1100: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The lock check is not applicable in the clone, which has no locked files beside it; in the working tree it passes. The release run on r14's build ended ``PASS  record  19 of 19 items passed`` and ``SIGNOFF PASS kaunas_rcb_1100: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 at 1.0 GHz
+     - release 1.3 at 909 ps
+     - limit of 1.3
+   * - setup WNS at SS
+     - +9.4 ps
+     - +0.17 ps (``pos_q[9]`` of lane 8)
+     - 0
+   * - hold WNS
+     - +6.6 ps at FF
+     - +5.4 ps at FF (``in_llr[50]`` to its lane register), +16.3 ps at SS
+     - 0
+   * - worst ``clk`` port register from the mean, SS / TT / FF
+     - 47.0 / 31.1 / 21.9 ps
+     - 34.2 / 21.6 / 19.9 ps
+     - 45.45 ps
+   * - clock-pin slew at TT
+     - 52.9 ps
+     - 44.3 ps
+     - 60 ps
+   * - static IR drop, VDD / VSS
+     - 2.56% / 2.47%
+     - 1.77% / 1.84% (12.4 / 12.9 mV)
+     - 2.4%
+   * - power, workload at TT
+     - 167.4 mW
+     - 185.8 mW
+     - estimate
+   * - SLVT share
+     - 1.36%
+     - 7.65% of 119,246 cells
+     - 28%
+
+Setup has almost no room: the last endpoint, ``u_place.g_lane[8].u_lane.pos_q[9]``, passes by 0.17 ps at SS. Its path from the position generator is all SLVT, and its launch clock arrives 116 ps after its capture clock. A chip team that derates the block further, or that times it at a lower voltage, will see it first. The scan chains shift through every flop (1,511 on ``hclk``, 1,039 to 1,049 on ``clk``), the LEF abstract has release 1.2's size and pins, and every own check on the final layout and views passes (Speed grade 1100 MHz, in the run records).
+
 Release 1.2
 -----------
 

@@ -298,7 +298,125 @@ These checks ran by hand, not in one ``make signoff`` run, and the views carry `
 
 A run of ``signoff run signoff/kaunas_rcb_1100.toml --only lock,slack,record`` with the two pending rows ends ``SIGNOFF PARTIAL`` with slack and record open.
 
+Repair on the routed database (trials g4a to g4c)
+-------------------------------------------------
+
+The trials started from g3's databases, at ``0539893`` and ``07eaa73`` (``flow/grade.mk`` and the new ``flow/grade_repair.tcl``), each stage at 8 threads.
+
+Trial g4a routed only the 381 nets that the release ECO's repair had changed, beside the detailed route's wires (``flow/eco_patch_route.tcl``), in place of the whole-block route. Its first attempt passed 20% of the router's first pass with 0 violations, then counted 1,556,251 at 30% and 4,023,761 at 100% (44 GB), reported 15,999 kept nets whose pins the kept wires did not reach (``pin not visited``), none of them among the 381, and stopped on signal 11. We did not find the cause. The same script had routed 16 to 23 nets of release 1.2's ECO beside wires from the whole-block route; the wires here came from the flow's detailed route. The whole-block route stays as the first round.
+
+Trial g4b added a repair stage after the Vt swaps, in a folder of its own (flow variant ``g1100r``): ``repair_timing`` for setup and hold below 5 ps on the extracted parasitics, then the incremental route of the changed nets, the release ECO's extraction and Vt swaps again, and the final stages. Its first buffering move stopped with RSZ-0074 (the global route of a net that the release ECO had changed reached 1 of its 4 pins), so setup repair ran without buffering. It swapped pins on 11 cells, sized 1 up, changed 1 Vt and added 1 hold buffer: 26 nets to route, estimated setup +7.2 ps and hold +6.8 ps. The route's second attempt ended with 0 violations and then stopped on ``the design has unrouted nets``: four nets had lost their wires in the repair with their pins unchanged. The stage now routes every net without wires. With those (30 nets, two attempts, the first stopped by DRT-1231 on ``u_ahb_regs.g_word[14].g_stored.value[13]``'s SE pin), the routed and extracted database read setup -3.3 ps and hold +6.8 ps. The pin swaps had gained 0.9 ps of the estimated 11.4 ps.
+
+A probe on that database swapped cells one at a time and read the slack of the two endpoints below 0 (``pos_q[9]`` and ``pos_q[12]`` of lane 8)::
+
+    base                                     -3.3   -1.9
+    pos_q[9] register, LVT to SLVT           +1.1   -1.9
+    pos_q[12] register, LVT to SLVT          +1.1   +0.9
+    _134664_ OR5x1 to OR5x2 (SLVT)           -4.6   -4.8
+    _134685_ OR5x1 to OR5x2 (SLVT)          -13.2  -13.3
+
+The release's Vt swaps change the cells that drive a path, not the register at its end, and the path's gates are all SLVT already; larger gates load the path more than they speed it. Trial g4c therefore swaps the register at the end of each setup path below 10 ps to SLVT, if no hold path through it falls below the hold margin, and repairs only hold with ``repair_timing``. No setup move that takes a wire off a net is made, since the estimate of such moves was 10.5 ps too good in g4b. On g3's database::
+
+    Repair before: setup -4.2 ps (2 endpoints below 5 ps), hold -5.1 ps (1 endpoints below 5 ps)
+    Repair: u_place.g_lane[8].u_lane.pos_q[12]$_SDFF_PP0_ to SLVT, setup 2.0 to 6.8 ps, hold 38.8 to 31.0 ps
+    Repair: u_place.g_lane[8].u_lane.pos_q[9]$_DFF_P_ to SLVT, setup -4.2 to 0.2 ps, hold 30.9 to 23.7 ps
+    Repair edits: 1 new cells, 0 resized or moved, 2 Vt changes, 0 removed, 2 nets to route (0 of them without wires but with the same pins)
+    Repair after: setup 0.2 ps (1 endpoints below 5 ps), hold 6.8 ps (0 endpoints below 5 ps)
+
+The route took two attempts: the first stopped on DRT-1231 at the SE pin of ``u_ahb_regs.g_word[14].g_stored.value[13]``, whose net the second routed too (3 nets, 0 violations after its fifth pass, 38.7 GB at most, about 13 minutes). The 355 kept clock nets got their rules and wires back unchanged. The release ECO's extraction and Vt swaps then read setup +0.2 ps and hold +6.8 ps, with nothing to swap. ``signoff run signoff/kaunas_rcb_1100.toml --only slack`` on the final database (``--out build/signoff-g4c``, a partial run and no sign-off)::
+
+    PASS  slack        36 of 36 items passed, 229 s
+    figures: period_ns=0.909 setup_slack_ns=0.000174 hold_slack_ns=0.005441
+
+Setup passes by 0.17 ps on ``pos_q[9]`` of lane 8, the last endpoint of a path from the position generator whose launch clock arrives 116 ps after its capture clock. The other checks were not run on g4c; the release run below runs them all.
+
+Release run r14
+---------------
+
+Run r14 is the release run of 1.3: ``make signoff LEVELS=grade SIGNOFF_ARGS=--record`` in a fresh clone of ``07eaa73``, with an empty build folder and an empty HOME, at 8 threads, in one piece (22:27 to 02:19 UTC, 3 hours 51 minutes). Release 1.1's and 1.2's inputs are unchanged at ``07eaa73`` (``git diff 1d59c01`` over them is empty, as at ``bffdcdb``), so r14 rebuilt neither; their figures stay those of r12 and r13.
+
+Every stage up to the Vt swaps after the whole-block route gave g3's results again: the detailed route went through the same violation counts (40,851, 6,619, 5,171, 145, 11, 4, 4 and 0), the ECO read ``setup 4.9 ps, hold 3.1 ps`` before its repair, and the Vt swaps read ``setup -4.2 ps, hold -5.1 ps`` as in g3. The repair stage made g4c's edits again (2 registers to SLVT, 1 hold buffer, 2 nets to route), its route took the same two attempts, the first stopped by DRT-1231 on the same SE pin, and the extraction and Vt swaps read setup +0.2 ps and hold +6.8 ps. The final DEF and netlist of r14 equal g4c's byte for byte (compared with ``cmp``).
+
+``signoff run signoff/kaunas_rcb_1100.toml --record`` on r14's final database, as ``make signoff`` runs it (``build/signoff-logs/grade/signoff.log`` in the clone)::
+
+    PASS  slack        36 of 36 items passed, 491 s
+    PASS  clocks       16 of 16 items passed, 833 s
+    PASS  ir           2 of 2 items passed, 669 s
+    PASS  drc          3 of 3 items passed, 768 s
+    PASS  routing      6 of 6 items passed, 1132 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    figures: ... power_mw=185.83 period_ns=0.909 setup_slack_ns=0.000174 hold_slack_ns=0.005441 ...
+    SIGNOFF PASS kaunas_rcb_1100: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The lock check reads the locked files beside the project, which a clone under ``/var/cache`` does not have, so it was not applicable there; ``signoff run signoff/kaunas_rcb_1100.toml --only lock`` in the working tree, whose build inputs are those of ``07eaa73``, passes (3 of 3 items, 0 of 18 locked files missing or changed). ``signoff run signoff/kaunas_rcb_1100.toml --release`` on r14's build (``--out build/signoff/kaunas_rcb_1100_release``, 8 threads) then ended ``PASS  record  19 of 19 items passed`` and ``SIGNOFF PASS kaunas_rcb_1100: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - r14
+   * - setup WNS at SS
+     - 0
+     - +0.17 ps, ``u_pos.s2_lane_row[24]`` to ``g_lane[8].u_lane.pos_q[9]``
+   * - hold WNS, SS / TT / FF
+     - 0
+     - +16.3 / +14.5 / +5.4 ps; at FF ``in_llr[50]`` to ``u_place.s0_lane_llr[50]``
+   * - output setup at SS
+     - 0
+     - +33.5 ps (``ldpc_last``, from the core reset synchroniser)
+   * - port register from the ``clk`` mean, SS / TT / FF
+     - 45.45 ps
+     - 34.2 / 21.6 / 19.9 ps; ``hclk`` 29.1 ps (limit 125)
+   * - clock-pin slew at TT
+     - 60 ps
+     - 44.3 ps
+   * - static IR drop, VDD / VSS
+     - 2.4%
+     - 1.77% (12.4 mV) / 1.84% (12.9 mV), at UL-SCH banks 15 and 13
+   * - power, workload at TT
+     - estimate
+     - 185.8 mW
+   * - lane rate, write and drain latency
+     - 980, 9, 8
+     - 1000, 9, 7
+   * - cells
+     - 150,000 (sign-off size)
+     - 114,480 after synthesis, 119,246 placed, 16,610 um2
+
+Own checks of r14, run by ``make signoff LEVELS=grade`` after the sign-off run, on the final database and the views in ``build/views-1100`` (logs in ``build/signoff-logs/grade`` of the clone):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift through every chain (``scripts/scan_shift.py`` on ``6_final.v``)
+     - PASS, chain 0 1,511 ``hclk`` flops, chains 1 to 15 1,039 to 1,049 ``clk`` flops
+   * - SLVT share (``scripts/check_vt.py``)
+     - PASS, 7.65% of 119,246 cells
+   * - pin order and scan targets (``scripts/check_floorplan.py``)
+     - PASS
+   * - clock report with the grade's constraints (``scripts/clock_report.py``)
+     - PASS; ``clk`` registers 297.1 to 372.0 ps at SS (mean 322.8 ps), 246.4 ps at TT, 203.9 ps at FF
+   * - views present and readable, LEF against the database (``scripts/check_views.py``, ``scripts/check_lef_pins.py``)
+     - PASS; ``VERSION``: ``1.3 speed grade 1100 MHz, level kaunas_rcb_1100``, ``commit 07eaa7396a8ef745c97ee7c6582ac813fb895559``
+   * - timing models against flat timing at SS, TT and FF (``make views-timing``)
+     - PASS, 0 failures at slow, typical and fast
+   * - latency table on the RTL and the grade's netlist (``make views-latency``)
+     - PASS, every bank 9 cycles, drains 7 (LDPC) and 3 (UCI)
+   * - LEF size and pins against release 1.2's abstract (``scripts/compare_lef_pins.py``)
+     - PASS, size and pins equal
+   * - four-state check on the patched RTL (``scripts/xcheck.sh``)
+     - PASS
+
+``make signoff`` ended ``12 passed, 0 failed``.
+
+.. figure:: img/grade_r14_final.png
+
+   Run r14, release 1.3: final layout with its wires, drawn by ``flow/picture.tcl``.
+
 CI
 --
 
-``.ci/run`` in fresh clones of ``ea9a458`` and ``aa50c5f`` with an empty build folder and HOME passed both times: 18 passed, 0 failed, in about 14 minutes, with the grade's lock, design and bench at 909 ps among them (``design 14 of 14``, ``bench 16 of 16``). The grade's flow to placement is not in CI: placement alone took about 7 minutes, and CI is at 14 minutes without it. ``make signoff`` builds the grade from synthesis.
+``.ci/run`` in fresh clones of ``ea9a458`` and ``aa50c5f`` with an empty build folder and HOME passed both times: 18 passed, 0 failed, in about 14 minutes, with the grade's lock, design and bench at 909 ps among them (``design 14 of 14``, ``bench 16 of 16``). ``07eaa73``, the build inputs of r14, passed the same way in 16 minutes, run beside r14's repair route. The grade's flow to placement is not in CI: placement alone took about 7 minutes, and CI is at 14 minutes without it. ``make signoff`` builds the grade from synthesis.

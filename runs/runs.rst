@@ -226,3 +226,43 @@ Every run that decided something, newest last. Placement runs take their timing 
      - 0 router violations, DRC passes
      - 119,245 final cells, 16,610 um2 of cell area
      - :doc:`grade`
+   * - grade g4a
+     - ``0539893`` rules on g3's ECO database (incremental route of the ECO's 381 nets)
+     - detailed route, stopped
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 4,023,761 violations after the first pass, signal 11
+     - not recorded
+     - :doc:`grade`
+   * - grade g4b
+     - ``0539893`` on g3's Vt-swapped database (repair with pin swaps and sizing, 30 nets)
+     - extraction and Vt swaps after the repair route
+     - -3.3
+     - not recorded
+     - +6.8
+     - 0
+     - 0 router violations
+     - 1 cell added
+     - :doc:`grade`
+   * - grade g4c
+     - ``07eaa73`` on g3's Vt-swapped database (2 registers to SLVT, 1 hold buffer)
+     - GDS, sign-off slack only
+     - +0.2 (sign-off +0.17)
+     - 0
+     - +6.8 (sign-off +5.4)
+     - 0
+     - 0 router violations, DRC not run
+     - 1 cell added
+     - :doc:`grade`
+   * - full r14 (release run of 1.3)
+     - ``07eaa73``, fresh clone, empty build folder
+     - GDS, sign-off and release run of the grade
+     - +0.17 (sign-off)
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0 router violations, DRC passes
+     - 119,246 final cells, 16,610 um2 of cell area
+     - :doc:`grade`

@@ -2,28 +2,28 @@
 
 Kaunas-RCB is the PUSCH repetition type-B soft combiner with UCI-on-PUSCH extraction for a 5G base-station baseband. It takes sixteen descrambled 8-bit LLRs a cycle from the demapper, works out the actual repetition, redundancy version and resource element of each, separates HARQ-ACK and CSI from UL-SCH, and accumulates every soft bit with saturation into its circular-buffer position in sixteen two-port UL-SCH banks and four UCI banks. The LDPC decoder drains 128 bits a cycle and the UCI decoder 64. It is one flat ASAP7 block, `kaunas_rcb`, at 1.0 GHz.
 
-![routed layout of release 1.2, run r13](runs/img/eco_r13_small.png)
+![routed layout of release 1.3, run r14](runs/img/grade_r14_small.png)
 
-Release 1.2 is handed over from run r13 and is **signed off**; the picture is its final layout. It is release 1.1 with one change, made as a functional ECO on release 1.1's routed database: the STATUS busy bits of a context hold one value while a commit waits for a drain of that context. Run r13, `make signoff` in a fresh clone whose build folder started empty, rebuilt release 1.1 (`SIGNOFF PASS`, 28 checks, r12's figures) and then made the ECO (`SIGNOFF PASS`, 29 checks, among them frozen, equiv and rtl against the patched design, and the plan's goals of at most 12 added cells and 40 rerouted nets: 8 and 24). Every own check passes on both. The release note is [doc/release.rst](doc/release.rst), and the record of the ECO is [runs/eco.rst](runs/eco.rst).
+Release 1.3, the 1100 MHz speed grade, is handed over from release run r14 and is **signed off** at the level `kaunas_rcb_1100`; the picture is its final layout. It is release 1.2's function with `clk` at 909 ps on the same outline, pins, pin order, M9 straps, macros, modes and scan (specification, Speed grade 1100 MHz). Run r14, `make signoff LEVELS=grade SIGNOFF_ARGS=--record` in a fresh clone of `07eaa73` whose build folder started empty, at 8 threads and in one piece, ended `SIGNOFF PASS kaunas_rcb_1100: 27 passed`, and `signoff run --release` on its build `SIGNOFF PASS` with 28 checks, `record` 19 of 19. Setup passes by 0.17 ps at SS, on one endpoint. The release note is [doc/release.rst](doc/release.rst), and the record of the grade is [runs/grade.rst](runs/grade.rst).
+
+Release 1.2 is handed over from run r13 and is **signed off**. It is release 1.1 with one change, made as a functional ECO on release 1.1's routed database: the STATUS busy bits of a context hold one value while a commit waits for a drain of that context. Run r13, `make signoff` in a fresh clone whose build folder started empty, rebuilt release 1.1 (`SIGNOFF PASS`, 28 checks, r12's figures) and then made the ECO (`SIGNOFF PASS`, 29 checks, among them frozen, equiv and rtl against the patched design, and the plan's goals of at most 12 added cells and 40 rerouted nets: 8 and 24). Every own check passes on both. The release note is [doc/release.rst](doc/release.rst), and the record of the ECO is [runs/eco.rst](runs/eco.rst).
 
 Release 1.1 (run r12) is signed off too; release 1.0 (run r11) was not, on one scan port register outside the clock window.
-
-A faster speed grade, release 1.3, is being closed: release 1.2's function with `clk` at 909 ps (1100 MHz) on the same outline, pins, M9 straps and macros, as the level `kaunas_rcb_1100` (specification, Speed grade 1100 MHz). It is not signed off yet. Its first full run, g3, ends `SIGNOFF FAIL` with 27 checks passing and slack failing by 4.2 ps (setup) and 5.1 ps (hold) on one endpoint each, and record failing because no release run has recorded the grade's figures. Both stand in `signoff/pending`. Its record is [runs/grade.rst](runs/grade.rst).
 
 ## Targets and results
 
 The figures of release 1.1 are from run r12, made by `make signoff` with `SIGNOFF_ARGS=--record` in a fresh clone at 8 threads, which started from r11's synthesis and floorplan results; release run r13 rebuilt release 1.1 from empty build folders at `1d59c01` with the same figures. The column of release 1.2 is from r13's ECO. `runs/signoff.csv` holds the recorded figures of both runs and both levels. Runs are in [runs/runs.rst](runs/runs.rst), the record of the closure in [runs/closure.rst](runs/closure.rst) and that of the ECO in [runs/eco.rst](runs/eco.rst).
 
-| target | specification | release 1.1, r12 (r13 the same) | release 1.2, r13 | 1100 MHz grade, run g3 (not signed off) | source |
+| target | specification | release 1.1, r12 (r13 the same) | release 1.2, r13 | release 1.3 (1100 MHz), r14 | source |
 |---|---|---|---|---|---|
-| core clock, SS 0.63 V 100 C, OCV 5% | 1.0 GHz | setup WNS +9.4 ps in func, every endpoint met | +9.4 ps | 909 ps: setup WNS -4.2 ps on 1 endpoint (pending) | sign-off slack |
-| hold | met at every corner | +7.3 ps at FF in func and shift (`in_llr[124]` to its lane register) | +6.6 ps at FF, the same path | -5.1 ps at FF on 1 endpoint (pending) | sign-off slack |
+| core clock, SS 0.63 V 100 C, OCV 5% | 1.0 GHz | setup WNS +9.4 ps in func, every endpoint met | +9.4 ps | 909 ps: setup WNS +0.17 ps (`pos_q[9]` of lane 8) | sign-off slack |
+| hold | met at every corner | +7.3 ps at FF in func and shift (`in_llr[124]` to its lane register) | +6.6 ps at FF, the same path | +5.4 ps at FF (`in_llr[50]` to its lane register), +16.3 ps at SS | sign-off slack |
 | lane rate, UL-SCH alone | 980 per mille or more | 1000 | 1000 | 1000 (bench at 909 ps) | bench `workload` |
 | input to bank write, every bank | at most 9 cycles, one latency | 9 on all 16 UL-SCH and 4 UCI banks | 9 on all 20 banks | 9 on all 20 banks | bench, `scripts/latency_table.py` |
 | drain request to output | at most 8 cycles | 7 (LDPC), 3 (UCI) | 7 (LDPC), 3 (UCI) | 7 (LDPC), 3 (UCI) | bench, `scripts/latency_table.py` |
 | outline | fixed at RTL freeze from 46%, about 1.6:1 | 263.196 x 164.160 um core, die 45,071 um2 | unchanged (frozen) | unchanged, LEF size and pins equal to release 1.2 | sign-off goals |
-| standard cells | about 50,000 (corrected in the specification, Size) | 115,115 after synthesis, 117,106 final | 114,500 after synthesis of the patched RTL, 117,113 final | 114,500 after synthesis, 119,245 final | sign-off size |
-| SLVT share | at most 28% of cells | 1.36% of 117,106 | 1.36% of 117,113 | 7.64% of 119,245 | `scripts/check_vt.py` |
+| standard cells | about 50,000 (corrected in the specification, Size) | 115,115 after synthesis, 117,106 final | 114,500 after synthesis of the patched RTL, 117,113 final | 114,480 after synthesis, 119,246 final | sign-off size |
+| SLVT share | at most 28% of cells | 1.36% of 117,106 | 1.36% of 117,113 | 7.65% of 119,246 | `scripts/check_vt.py` |
 | static IR drop | at most 3% per rail | 2.56% (VDD), 2.47% (VSS) | 2.56% (VDD), 2.47% (VSS) | 1.77% (VDD), 1.84% (VSS), grade limit 2.4% | sign-off ir |
 | power, workload at TT | estimate | 167.4 mW (138.0 mW in the macros) | 167.4 mW | 185.8 mW | sign-off power |
 | clock-pin slew at TT | at most 60 ps | 52.9 ps | 52.9 ps | 44.3 ps | sign-off clocks |
@@ -40,7 +40,7 @@ The RTL was frozen at commit `319827d`. Its synthesis gave 13,306.0 um2 of stand
 
 ## Status
 
-The figures below name their run. Commit `1d59c01` holds the build inputs of release run r13, and the commit that records r13 holds its figures; `5172a05` holds those of r12. The grade's column is from run g3, built by the grade's make targets from commits `2bd84a7` to `ea9a458` (flow inputs unchanged between them from CTS on) and signed off at `ea9a458`; commit `bffdcdb` records it. It was not a release run: the build folder held the grade's earlier runs, and the own checks ran by hand.
+The figures below name their run. Commit `1d59c01` holds the build inputs of release run r13, and the commit that records r13 holds its figures; `5172a05` holds those of r12. The column of release 1.3 is from release run r14, made from commit `07eaa73` in a fresh clone with an empty build folder; the commit that records r14 holds its figures. Its trial runs g0 to g4c are in the grade's record.
 
 Closed:
 - Specification, interface and design review (R1 to R14, S1 to S6, I1 to I7) in `doc/`. The specification's Size section gives the measured cells per unit and the cost of 12 lanes (I5).
@@ -57,23 +57,25 @@ Closed:
 - Release 1.2: run r13's ECO ends `SIGNOFF PASS` with 29 checks, among them frozen (ports, pins, pin order, outline, placement), equiv and rtl against the patched design, slack, clocks and the goals (8 cells added, 24 nets rerouted). Every own check passes, the scan chains shift through the two new flops, and the views in `build/views` carry `VERSION` 1.2. The worst port register (47.0 ps at SS) and clock-pin slew (52.9 ps) stay at their release 1.1 values.
 - `make signoff` builds release 1.1 and the ECO and signs off both levels. `signoff run --release` on r13's build ends `SIGNOFF PASS` for both levels, with 30 checks (ECO) and 29 (release 1.1). CI (`make ci`) also runs the busy-bit test and the ECO's bench, coverage and mutants; commits `99c24e6` and `11402da` ran it in a fresh clone with an empty build folder and an empty HOME: 17 passed, 0 failed, in 13 and 12 minutes. The commits after them change only records and documents.
 
-Closed for the 1100 MHz grade:
-- Its requirements in the specification (Speed grade 1100 MHz), its floorplan, clocking and grid in the floorplan note, the review findings G1 to G8 in the design review, and the locked limits, level, constraints at 909 ps and sign-off configuration. Release 1.1's and 1.2's inputs are unchanged (`git diff 1d59c01` over them is empty).
+Closed for the 1100 MHz grade (release 1.3):
+- Its requirements in the specification (Speed grade 1100 MHz), its floorplan, clocking and grid in the floorplan note, the review findings G1 to G8 in the design review, and the locked limits, level, constraints at 909 ps and sign-off configuration. Release 1.1's and 1.2's inputs are unchanged (`git diff 1d59c01` over them is empty at `07eaa73`), so r14 rebuilt neither.
 - The endpoint list of release 1.2's routed database at 909 ps by unit and path class (4,042 endpoints below +91 ps, worst -81.6 ps) and the plan per class, in the run record.
-- The grade's flow to GDS (`make grade-final`): synthesis at 909 ps, the grid with M8 at 10.8 um and M7 straps over the UCI banks (IR 1.77% and 1.84% against 2.4%), clock gates split into groups of nearby registers, an SLVT tree and a 45 ps repair margin. In g3 every port register is within 34.2 ps of the mean at SS (45.45 ps) and clock-pin slew is 44.3 ps.
-- Own checks on g3: scan shift, SLVT share, pin order, clock report, views, LEF against the database and against release 1.2's abstract, timing models, latency table and the four-state check all pass. CI runs the grade's lock and bench at 909 ps.
+- The grade's flow to GDS (`make grade-final`): synthesis at 909 ps, the grid with M8 at 10.8 um and M7 straps over the UCI banks, clock gates split into groups of nearby registers, an SLVT tree, a 45 ps repair margin, the release ECO with its whole-block route and Vt swaps, and a repair stage after them (`flow/grade_repair.tcl`) that swaps the registers at the end of setup paths below 10 ps to SLVT, buffers hold paths below 5 ps and routes only the changed nets.
+- Release run r14: `make signoff LEVELS=grade SIGNOFF_ARGS=--record` at `07eaa73` in a fresh clone with an empty build folder, 8 threads, 3 hours 51 minutes in one piece: `SIGNOFF PASS` with 27 checks and 12 of 12 own checks passing; `signoff run --release` on its build `SIGNOFF PASS` with 28. Views in `build/views-1100` with `VERSION` 1.3 and the commit; figures in `runs/signoff.csv`; release note in `doc/release.rst`.
+- `make signoff LEVELS=grade` builds and judges the grade with every own check; CI runs the grade's lock, design and bench at 909 ps.
 
 Open for the 1100 MHz grade:
-- Setup -4.2 ps (SS) and hold -5.1 ps (FF), one endpoint each, after the ECO stage's whole-block route and its Vt swaps. A repair stage on the routed database with an incremental route of the changed nets is next.
-- No release run of 1.3 yet, so no recorded figures (sign-off's record check fails), no views with a clean `VERSION` and no release note.
+- Setup passes by 0.17 ps at SS on `u_place.g_lane[8].u_lane.pos_q[9]`, a path of the position generator whose launch clock arrives 116 ps after its capture clock. It has no cell left to swap, and sizing its gates up made it slower (trial g4b).
+- The release ECO's whole-block route moved setup by -57.4 ps in g3 (+13.0 to -44.4 ps), and Vt swaps and the repair stage took it back. An incremental route of the ECO's 381 nets beside the detailed route's wires (trial g4a) reached 4 million violations and stopped on signal 11; we did not find the cause.
+- The repair stage makes no setup move that takes a wire off a net, since the estimate of such moves was 10.5 ps too good in trial g4b; a miss that register swaps cannot take back stays for sign-off to show.
 - The grade's flow to placement is not in CI (about 7 minutes more); `make signoff` builds it.
 
 Open:
 - Two sign-off figures pass with little room: the worst port register (`uci_data[53]`) is 3.0 ps inside the 50 ps window at SS in release 1.2 (2.9 ps in 1.1), and clock-pin slew is 52.9 ps against 60 ps at TT.
 - The whole-block ECO route of release 1.1 moved setup by -26.5 ps in r12, which the Vt-swap stage took back. The functional ECO of 1.2 is routed incrementally; its whole-block fallback ran only in trial e1.
-- No timing repair that adds cells follows the ECO's route; Vt swaps were enough in r13 (7 swaps, setup -0.1 to +4.7 ps in the flow's view).
+- In releases 1.1 and 1.2 no timing repair that adds cells follows the ECO's route; Vt swaps were enough in r13 (7 swaps, setup -0.1 to +4.7 ps in the flow's view). The grade has such a stage (`flow/grade_repair.tcl`).
 - Cell count is about twice the estimate of 50,000 (I5, corrected in the specification). Input rate while an LDPC drain streams is 520 per mille (I4, bench `harq`). In release 1.1 the STATUS busy bits read 0 or 1 at random while a commit waits for a drain of its own context (I7, changed in 1.2). The hclk chain has 1,511 flops and the clk chains 1,039 to 1,048, against about 900 in the specification.
-- Repeated code found by the duplicates tool: `scripts/unit_sizes.tcl` repeats the libraries and cell lists of `flow/synth.tcl`, `flow/port_lift.tcl` repeats the clock-mean loop of `flow/port_skew.tcl`, and `flow/eco_vt.tcl` opens like `flow/eco.tcl` (loading the database and the constraints). `flow/check_pins.py` repeats part of `scripts/check_floorplan.py`. The ECO's synthesis rule has the shape of the frozen one, `flow/eco_patch.tcl` legalises as `flow/eco.tcl` does, and `flow/eco_patch_route.tcl` handles DRT-1231 as `flow/eco_route.tcl` does. The frozen scripts stay as they are, so the shared parts are not factored out. The grade repeats the release in three places that the duplicates tool lists: `flow/pdn_1100.tcl` is `flow/pdn.tcl` with M8 at half the pitch and a grid of its own for the UCI banks, `flow/grade.mk` has the shape of the release's stage rules, and `scripts/compare_lef_pins.py` prints its faults as `scripts/check_lef_pins.py` does. Its constraints and sign-off configuration repeat the release's with the grade's period. Sharing them would change release 1.x's inputs, which stay as they are.
+- Repeated code found by the duplicates tool: `scripts/unit_sizes.tcl` repeats the libraries and cell lists of `flow/synth.tcl`, `flow/port_lift.tcl` repeats the clock-mean loop of `flow/port_skew.tcl`, and `flow/eco_vt.tcl` opens like `flow/eco.tcl` (loading the database and the constraints). `flow/check_pins.py` repeats part of `scripts/check_floorplan.py`. The ECO's synthesis rule has the shape of the frozen one, `flow/eco_patch.tcl` legalises as `flow/eco.tcl` does, and `flow/eco_patch_route.tcl` handles DRT-1231 as `flow/eco_route.tcl` does. The frozen scripts stay as they are, so the shared parts are not factored out. The grade repeats the release in four places that the duplicates tool lists: `flow/pdn_1100.tcl` is `flow/pdn.tcl` with M8 at half the pitch and a grid of its own for the UCI banks, `flow/grade.mk` has the shape of the release's stage rules, `scripts/compare_lef_pins.py` prints its faults as `scripts/check_lef_pins.py` does, and `flow/grade_repair.tcl` records the state, legalises and lists the changed nets as `flow/eco.tcl` and `flow/eco_patch.tcl` do. Its constraints and sign-off configuration repeat the release's with the grade's period. Sharing them would change release 1.x's inputs, which stay as they are.
 - The scan-shift simulation has no delays and no capture cycle.
 
 ## Build and test
@@ -86,7 +88,7 @@ The test command is `make ci`. `.ci/run` calls it.
 |---|---|
 | `make ci` | model checks, case check, four-state check, the busy-bit test, sign-off function checks with coverage for release 1.1 and the ECO, the grade's lock and bench at 909 ps, flow to placement, floorplan targets, SLVT share, scan shift, early sign-off |
 | `make` | everything up to GDS and the hand-off views in `build/views` (about 3 hours at 8 threads, 41 GB at each detailed route; r12 took 2 hours 15 minutes from placement to the final database) |
-| `make signoff` | release 1.1, the ECO of 1.2 and the 1100 MHz grade to GDS and their views (`build/views-1.1`, `build/views`, `build/views-1100`), then `signoff run` and the own checks on every level and the busy-bit test on the ECO netlist (`scripts/signoff.sh`; `LEVELS=eco` or `LEVELS=grade` judges one level alone; at 8 threads r13 took 1 hour 18 minutes to release 1.1's detailed route and about 3 hours 10 minutes for the rest) |
+| `make signoff` | release 1.1, the ECO of 1.2 and the 1100 MHz grade to GDS and their views (`build/views-1.1`, `build/views`, `build/views-1100`), then `signoff run` and the own checks on every level and the busy-bit test on the ECO netlist (`scripts/signoff.sh`; `LEVELS=eco` or `LEVELS=grade` judges one level alone; at 8 threads r13 took 1 hour 18 minutes to release 1.1's detailed route and about 3 hours 10 minutes for the rest; `LEVELS=grade` took 3 hours 51 minutes in r14) |
 | `make grade-place`, `grade-cts`, `grade-grt`, `grade-route`, `grade-final`, `grade-views` | the 1100 MHz grade's flow (variant `g1100`) to that stage, its views in `build/views-1100` |
 | `make signoff LEVELS=grade` | the grade alone to GDS, its views, `signoff run signoff/kaunas_rcb_1100.toml` and the own checks |
 | `make eco-final` | the functional ECO on the release database, with the incremental route of the changed nets, to GDS (`build/flow/results/asap7/kaunas_rcb/eco`) |
