@@ -1,8 +1,9 @@
 # SPEED GRADE 1100 MHZ
-# Release 1.2's function at a 909 ps core clock on the released footprint.
-# The grade synthesises the patched copy of the RTL and runs the release's
-# stages under its own settings (flow/config_1100.mk) in the flow variant
-# g1100, so release 1.1 and 1.2 keep their inputs and their results.
+# Release 1.2's function at a 909 ps core clock on the released footprint,
+# with the mends of the LDPC drain in grade/. The grade synthesises its own
+# copy of the RTL and runs the release's stages under its own settings
+# (flow/config_1100.mk) in the flow variant g1100, so release 1.1 and 1.2
+# keep their inputs and their results.
 GRADE_BUILD   ?= build/g1100
 GRADE_RESULTS  = $(BUILD)/results/asap7/kaunas_rcb/g1100
 GRADE_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -13,16 +14,37 @@ GRADE_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 GRADE_CONFIG   = flow/config.mk flow/config_1100.mk
 GRADE_SDC      = flow/constraints/kaunas_rcb_1100.sdc
 
-.PHONY: grade-synth grade-floorplan grade-place grade-cts grade-grt grade-route grade-eco grade-final
+.PHONY: grade-sources grade-synth grade-floorplan grade-place grade-cts grade-grt grade-route grade-eco grade-final
+
+# SOURCES
+# The ECO's patched copy, with the grade's patches applied on top: the mends
+# of the LDPC drain's length and of its filler and NCB positions, and the
+# bench's tests of both.
+GRADE_SRC     = $(GRADE_BUILD)/src
+GRADE_PATCHES = $(sort $(wildcard grade/*.patch))
+GRADE_RTL     = $(addprefix $(GRADE_SRC)/,$(RTL_FILES))
+
+$(GRADE_SRC)/applied: $(ECO_SRC)/applied $(call stamp,$(GRADE_PATCHES))
+	rm -rf $(GRADE_SRC)
+	mkdir -p $(GRADE_SRC)
+	cd $(ECO_SRC) && cp --parents $(ECO_COPIED) $(abspath $(GRADE_SRC))
+	for patch in $(GRADE_PATCHES); do \
+	  patch -d $(GRADE_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
+	done
+	touch $@
+
+grade-sources: $(GRADE_SRC)/applied
+
+$(call stamp,$(addprefix $(GRADE_SRC)/,$(ECO_COPIED))): $(GRADE_SRC)/applied
 
 # SYNTHESIS
 # The release script with ABC's delay target at the grade's period. The
 # copy must hold exactly one changed line.
-$(GRADE_BUILD)/synth/yosys.done: $(call stamp,$(ECO_RTL) flow/synth.tcl) | $(ECO_SRC)/applied
+$(GRADE_BUILD)/synth/yosys.done: $(call stamp,$(GRADE_RTL) flow/synth.tcl) | $(GRADE_SRC)/applied
 	mkdir -p $(GRADE_BUILD)/synth/run
 	sed 's/^abc -D 1000 /abc -D 909 /' flow/synth.tcl > $(GRADE_BUILD)/synth/run/synth.tcl
 	test "$$(diff flow/synth.tcl $(GRADE_BUILD)/synth/run/synth.tcl | grep -c '^>')" = 1
-	SYNTH_DIR=$(GRADE_BUILD)/synth/run RTL_FILES="$(ECO_RTL)" \
+	SYNTH_DIR=$(GRADE_BUILD)/synth/run RTL_FILES="$(GRADE_RTL)" \
 	  $(YOSYS) -q -l $(GRADE_BUILD)/synth/run/yosys.log -c $(GRADE_BUILD)/synth/run/synth.tcl
 	cmp -s $(GRADE_BUILD)/synth/run/kaunas_rcb.v $(GRADE_BUILD)/synth/kaunas_rcb.v || \
 	  cp $(GRADE_BUILD)/synth/run/kaunas_rcb.v $(GRADE_BUILD)/synth/kaunas_rcb.v
@@ -162,7 +184,7 @@ grade-final: $(GRADE_RESULTS)/6_final.gds
 # The release's view stages, run under the grade's settings. The views name
 # the release and the grade.
 GRADE_VIEWS   ?= build/views-1100
-GRADE_RELEASE ?= 1.3 speed grade 1100 MHz, level kaunas_rcb_1100
+GRADE_RELEASE ?= 1.4 speed grade 1100 MHz, level kaunas_rcb_1100
 
 .PHONY: grade-views print-GRADE_ORFS
 

@@ -4,7 +4,7 @@ cd "$(dirname "$0")/.."
 
 BUILD=${BUILD:-build/flow}
 JOBS=${JOBS:-8}
-GRADE_RELEASE="1.3 speed grade 1100 MHz, level kaunas_rcb_1100"
+GRADE_RELEASE="1.4 speed grade 1100 MHz, level kaunas_rcb_1100"
 LOGS=build/signoff-logs
 
 passed=0

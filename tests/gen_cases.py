@@ -1039,8 +1039,70 @@ def overlap():
     return case
 
 
+# LDPC DRAIN OF A RETRANSMISSION AND OF A REQUEST AT ITS COMMIT
+# Codes given field by field, as the interface note's rules allow them.
+
+def given_code(ncb, k0, fill_start=0, fill_len=0):
+    return Code(2, 0, 0, ncb, fill_start, fill_len, list(k0))
+
+
+def drain_mask():
+    rng = random.Random(1616)
+    case = Case('drain_mask', [
+        'New data with NCB 1024 and no filler fills every position below 1024. A retransmission then',
+        'opens the context with NCB 300 and filler positions 40 to 99, and its LDPC drain must read',
+        'those positions and positions 300 to 303 of its last beat as zero.'])
+    case.configure(Setup(given_code(1024, (0, 256, 512, 768)), qm=8, msc=64, s=0, l=3, k=2))
+    case.commit(0, True)
+    case.transmit(rng)
+    # Sums of zero are rare, so the test sees the positions that must be cleared.
+    assert sum(bool(case.block.ulsch[0][position]) for position in range(40, 100)) >= 55
+    assert all(case.block.ulsch[0][position] for position in range(300, 304))
+    case.configure(Setup(given_code(300, (0, 7, 14, 21), 40, 60), qm=8, msc=2, s=0, l=3, k=1))
+    case.commit(0, False)
+    case.transmit(rng)
+    case.ldpc(0)
+    return case
+
+
+def drain_take(name, first, second, notes):
+    # The bench sweeps the request of the second drain over the clk edges around the take of the
+    # second commit, so the first transmission is opened again before each request.
+    rng = random.Random(1717 if name.endswith('up') else 1818)
+    case = Case(name, notes)
+    for setup, last in ((first, False), (second, True)):
+        case.configure(setup)
+        case.commit(0, True)
+        case.transmit(rng)
+        if not last:
+            case.wait()
+        case.ldpc(0)
+        if not last:
+            case.wait()
+    return case
+
+
+NCB_64 = Setup(given_code(64, (0, 16, 32, 48)), qm=2, msc=8, s=0, l=2, k=1)
+NCB_8192 = Setup(given_code(8192, (1000, 1000, 1000, 1000)), qm=8, msc=100, s=0, l=2, k=1)
+NCB_404 = Setup(given_code(404, (0, 100, 200, 300)), qm=4, msc=24, s=0, l=3, k=1)
+
+
+def drain_take_up():
+    return drain_take('drain_take_up', NCB_64, NCB_8192, [
+        'Context 0 opened with NCB 64 and drained, then new data with NCB 8192 and its drain. The',
+        'bench requests the second drain on each clk edge around the take of its commit: 4 beats of',
+        'the first transmission or 512 of the second are right, and nothing else.'])
+
+
+def drain_take_down():
+    return drain_take('drain_take_down', NCB_8192, NCB_404, [
+        'Context 0 opened with NCB 8192 and drained, then new data with NCB 404 and its drain. The',
+        'bench requests the second drain on each clk edge around the take of its commit: 512 beats of',
+        'the first transmission or 26 of the second are right, and nothing else.'])
+
+
 CASES = (workload, qm_orders, uci, uci_reserved, split, harq, saturation, conflict, errors, small, uci_steps,
-         uci_reserved_steps, uci_tables, drain_order, overlap, narrow)
+         uci_reserved_steps, uci_tables, drain_order, overlap, narrow, drain_mask, drain_take_up, drain_take_down)
 
 
 def generate(folder, quiet=False):

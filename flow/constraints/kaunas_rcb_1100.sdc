@@ -39,9 +39,13 @@ if {$mode eq "func"} {
   # Shift mode holds scan_en high, so every scan flop takes its scan input.
   set_case_analysis 1 [get_ports scan_en]
 } else {
-  # Both sign-off modes hold scan_en, and shift mode times its setup at 100
-  # MHz. In the flow mode the clock crossings' max delay would hold its setup
-  # to one core cycle, so that is left out of repair, and its hold stays.
+  # Both sign-off modes hold scan_en by case analysis, so neither times a
+  # path from it. The flow mode leaves it free and gives it an input delay
+  # on each clock (SCAN, below), so that hold repair sees the scan-enable
+  # network: the SE pin of every scan flop and the test enable of every
+  # clock gate. Its setup is left out of repair, because the clock
+  # crossings' max delay would hold it to one core cycle, while scan_en
+  # changes only with both clocks stopped.
   set_false_path -setup -from [get_ports scan_en]
 }
 
@@ -97,9 +101,21 @@ port_budget clk {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
   scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]
   scan_out[12] scan_out[13] scan_out[14] scan_out[15]} $scan_budget
 
+# In the flow mode scan_en counts from the mean arrival of each clock, with
+# the scan ports' budget, so that the flops of each domain get its hold
+# check; the hold checks across the domains are false paths (CLOCK
+# CROSSINGS).
+if {$mode eq "flow"} {
+  foreach clock {clk hclk} extra {{} -add_delay} {
+    set outside [at_mean_arrival $clock]
+    set_input_delay {*}$outside -max $scan_budget {*}$extra [get_ports scan_en]
+    set_input_delay {*}$outside -min 0 -add_delay [get_ports scan_en]
+  }
+}
+
 # RESETS
-# rst_n and hresetn are asynchronous and each enters a two-flop synchroniser
-# in its own domain. A zero input delay on that domain's clock makes the wire
+# rst_n and hresetn are asynchronous and each enters a three-stage
+# synchroniser in its own domain. A zero input delay on that domain's clock makes the wire
 # to the first stage a timed path, and the bound below replaces its setup
 # check.
 set_input_delay 0 -clock clk [get_ports rst_n]
