@@ -62,14 +62,17 @@ record "latency table fails on bad bench output" $status "$LOGS/latency.log"
 
 # SIGN-OFF FUNCTION CHECKS, BESIDE THE FLOW
 # Release 1.1's bench on the frozen RTL, then the ECO's bench, coverage and
-# mutants on the patched copy, which the busy-bit test below writes, then the
-# 1100 MHz grade's lock and its bench at 909 ps on the same copy.
+# mutants on the patched copy, then the 1100 MHz grade's lock, bench at 909
+# ps, coverage and mutants on its own copy, the ECO's with the grade's
+# patches. Both copies are made first.
+make --no-print-directory grade-sources > "$LOGS/sources.log" 2>&1
+record "patched copies of the ECO and the grade" $? "$LOGS/sources.log"
 {
   signoff run signoff/kaunas_rcb.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/function -j 4 > "$LOGS/function.log" 2>&1
   signoff run signoff/kaunas_rcb_eco.toml --only design,bench,coverage,mutants \
     --out build/signoff/eco_function -j 4 > "$LOGS/eco_function.log" 2>&1
-  signoff run signoff/kaunas_rcb_1100.toml --only lock,design,bench \
+  signoff run signoff/kaunas_rcb_1100.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/grade_function -j 4 > "$LOGS/grade_function.log" 2>&1
 } &
 function_job=$!
@@ -81,6 +84,14 @@ bash scripts/eco_bench.sh > "$LOGS/eco_bench.log" 2>&1
 status=$?
 grep -qx 'PASS' "$LOGS/eco_bench.log" || status=1
 record "busy-bit test: fails on the frozen RTL, passes with every run on the patched RTL" $status "$LOGS/eco_bench.log"
+
+# TESTS OF THE GRADE'S MENDS OF THE LDPC DRAIN
+# Each fails on the ECO's RTL and passes on the grade's, where every other run
+# of the grade's bench passes too.
+bash scripts/grade_bench.sh > "$LOGS/grade_bench.log" 2>&1
+status=$?
+grep -qx 'PASS' "$LOGS/grade_bench.log" || status=1
+record "drain tests: fail on the ECO's RTL, pass with every run on the grade's RTL" $status "$LOGS/grade_bench.log"
 
 # FLOW THROUGH PLACEMENT
 make place BUILD="$BUILD" > "$LOGS/flow.log" 2>&1
@@ -167,7 +178,7 @@ record "sign-off lock, design, bench, coverage and mutants" $? "$LOGS/function.l
 verdict "$LOGS/eco_function.log"
 record "sign-off design, bench, coverage and mutants of the ECO" $? "$LOGS/eco_function.log"
 verdict "$LOGS/grade_function.log"
-record "sign-off lock, design and bench of the 1100 MHz grade" $? "$LOGS/grade_function.log"
+record "sign-off lock, design, bench, coverage and mutants of the 1100 MHz grade" $? "$LOGS/grade_function.log"
 
 for log in function eco_function grade_function early; do
   echo "--- $log"
