@@ -116,6 +116,8 @@ The UCI path packs each part's run of soft bits in a beat into words, queues the
 
 The LDPC drain reads one row of all sixteen banks every eight beats into a word register at each bank, and each bank then sends one byte a beat, so only 128 wires converge on the output. The output buffer holds 16 beats and is credit counted, so the drain runs at full rate under ``ldpc_ready`` stalls. The UCI drain reads one UCI word a beat into its own buffer.
 
+In the 1100 MHz grade from release 1.4 on, the LDPC drain also clears, at the converge station, every lane whose position is a filler position or at or above NCB, by the bounds of the context's last opening, which the core latches with NCB when it takes the commit. A drain that waits for its context takes its length when it issues its first beat, so a request taken on the edge of its context's commit streams the new NCB. Releases 1.1 to 1.3 have neither: they give the banks' bytes as stored, and a request taken on that edge keeps the length of the opening before.
+
 Combine pipeline
 ----------------
 
@@ -145,7 +147,7 @@ Clock edges after the beat is taken at the port (edge 0). Every bank, UCI banks 
    * - 9
      - macro samples the write
 
-Drain pipeline: request register at edge 0, address and bank station at 1 and 2, macro read at 3, word register at 4, byte select at 5, converge station at 6, output buffer at 7, output register at edge 8.
+Drain pipeline: request register at edge 0, address and bank station at 1 and 2, macro read at 3, word register at 4, byte select at 5, converge station at 6, output buffer at 7, output register at edge 8. In the grade from release 1.4 on, the lanes to clear are found at edge 1 and travel with the beat to the converge station, so the latency is unchanged.
 
 Clocks, resets and test
 -----------------------
@@ -341,7 +343,7 @@ The position generator and the pointer update handle one beat a cycle, and a bea
 Speed grade 1100 MHz
 --------------------
 
-The 1100 MHz grade is release 1.2 with ``clk`` at 909 ps. Its function is release 1.2's, built from the frozen RTL with the STATUS busy-bit patch applied to a copy. The outline, pins and pin order, M9 supply straps, macros and their placement, modes and scan chains are unchanged. The level is ``kaunas_rcb_1100``, signed off by ``signoff/kaunas_rcb_1100.toml`` with the locked limits of ``signoff/kaunas_rcb_1100.limits.toml``, and its constraints are ``flow/constraints/kaunas_rcb_1100.sdc``. Synthesis runs release 1.2's script on the patched RTL with ABC's delay target at 909 ps. Release 1.2 stays buildable as it is.
+The 1100 MHz grade is release 1.2 with ``clk`` at 909 ps. Its function is release 1.2's, built from the frozen RTL with the STATUS busy-bit patch applied to a copy, and from release 1.4 on with the two mends of the LDPC drain (Units) applied on top of it. The outline, pins and pin order, M9 supply straps, macros and their placement, modes and scan chains are unchanged. The level is ``kaunas_rcb_1100``, signed off by ``signoff/kaunas_rcb_1100.toml`` with the locked limits of ``signoff/kaunas_rcb_1100.limits.toml``, and its constraints are ``flow/constraints/kaunas_rcb_1100.sdc``. Synthesis runs release 1.2's script on the patched RTL with ABC's delay target at 909 ps. Release 1.2 stays buildable as it is.
 
 .. list-table::
    :header-rows: 1
@@ -410,7 +412,7 @@ The 1100 MHz grade is release 1.2 with ``clk`` at 909 ps. Its function is releas
      - at least 980 per mille
      - at least 980 per mille
 
-The macro estimates are the release's scaled with the clock. Latencies and the lane rate are counted in cycles, so they keep their limits. The testbench is release 1.2's, unchanged, and runs with ``+period_ns=0.909`` so that the workload's activity, and with it power and IR drop, belong to the grade.
+The macro estimates are the release's scaled with the clock. Latencies and the lane rate are counted in cycles, so they keep their limits. The testbench is release 1.2's, from release 1.4 on with the tests of the drain's mends added by a patch, and runs with ``+period_ns=0.909`` so that the workload's activity, and with it power and IR drop, belong to the grade.
 
 Every port cycle stays as in release 1.2, so no station can be added, and the time must come from placement, Vt and repair. Each ``clk`` path has the period less the 30 ps of setup uncertainty and less its budget outside the block, counted from the mean clock arrival. The last column gives release 1.2's routed database timed at 909 ps with its sign-off parasitics at SS (grade run g0 in the run records).
 
