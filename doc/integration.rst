@@ -301,7 +301,7 @@ Each chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Chain 0 holds the 1,51
 
 The scan-shift simulation of r12's final netlist (``scripts/scan_shift.py`` in ``make signoff``, Icarus, 1,639 shift cycles) shifts every chain through with these polarities.
 
-For shift, ``scan_en`` is held high and both clocks run at 100 MHz or less. The clock gates take ``scan_en`` as their test enable, so every gated flop shifts. The shift constraints (``kaunas_rcb_shift.sdc``) give the scan ports 4 ns of the 10 ns period, with chain 0's ports on ``hclk`` and the others on ``clk``. Both sign-off modes hold ``scan_en`` by case analysis, so its own switching is not timed by any run. It should change with both clocks stopped.
+For shift, ``scan_en`` is held high and both clocks run at 100 MHz or less. The clock gates take ``scan_en`` as their test enable, so every gated flop shifts. The shift constraints (``kaunas_rcb_shift.sdc``) give the scan ports 4 ns of the 10 ns period, with chain 0's ports on ``hclk`` and the others on ``clk``. Both sign-off modes hold ``scan_en`` by case analysis, so sign-off times no path from it. From release 1.4 on, the 1100 MHz grade's flow mode gives ``scan_en`` an input delay on each clock, so that the flow's hold repair covers the scan-enable network (the SE pin of every scan flop and the test enable of every clock gate); its setup is left out. Releases 1.1 to 1.3 time no path from ``scan_en`` in any run. In every release it should change with both clocks stopped.
 
 The stitching puts a buffer beside every scan input and output. Since r12 every chain starts and ends on a flop that no clock gate drives, which keeps the registers at the scan ports inside the clock window of section Clocks. Sign-off's electrical check of r12 finds no port that meets logic without a buffer, and the r12 models give a scan input at most 1.00 fF (FF) and a scan output at most 0.27 fF of pin capacitance.
 

@@ -1,6 +1,29 @@
 Releases
 ========
 
+Faults found after hand-off
+---------------------------
+
+Three faults were found in release 1.3 after it was handed over. Release 1.4 mends all three in the 1100 MHz grade. Releases 1.1, 1.2 and 1.3 were not built again and keep them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - rule
+     - releases that have it
+   * - An LDPC drain request taken on the ``clk`` edge that takes a commit of its context waits for the new transmission, as it should, but streams it with the length of the opening before: a cut-off codeword when the new NCB is larger (4 beats instead of 512 for NCB 64 then 8192), beats past its end when it is smaller.
+     - interface note, Where requests meet and LDPC drain
+     - 1.1, 1.2, 1.3
+   * - After a commit without NEW_DATA that opens the context with another NCB or filler range, the LDPC drain gives the sums that an earlier transmission left at filler positions and at positions at and above NCB, instead of zero.
+     - interface note, LDPC drain
+     - 1.1, 1.2, 1.3
+   * - ``scan_en`` has no input delay in any mode of the constraints, so the flow's hold repair never times the scan-enable network (the SE pin of every scan flop and the test enable of every clock gate), although the flow mode's comment says its hold is kept. Sign-off holds ``scan_en`` by case analysis in both modes and times no path from it in any release.
+     - requirements, timing exceptions with their reasons
+     - 1.1, 1.2, 1.3
+
+A decoder that takes releases 1.1 to 1.3 should not request an LDPC drain of a context while a commit of that context may be taken (PENDING high in STATUS, or within a few ``clk`` cycles of a COMMIT write), and should treat filler positions and positions at and above NCB as zero itself after a retransmission whose NCB or filler range differs from the new-data opening's. ``scan_en`` should change with both clocks stopped in every release (Integration notes, Scan).
+
 Release 1.3
 -----------
 

@@ -64,6 +64,88 @@ foreach net [$block getNets] {
   set pins_before([$net getName]) [net_pins $net]
 }
 
+# INPUT BUFFERS
+# Global placement leaves an input's buffer beside its loads, so a buffer far
+# from its pin leaves the wire from the pin on the outside driver of the
+# constraints. In release run r15, ldpc_req_ctx's buffer stood 138 um from
+# its pin in the middle of the die, beside the drain's request registers;
+# that wire took 109 ps at SS (placement parasitics after the tree), and the
+# 33 endpoints below zero after the tree were all on its paths. An input
+# whose worst setup path is below the margin and whose buffer stands more
+# than the limit from the pin gets a new buffer at the pin, and its buffer
+# moves halfway between the pin and its loads, so that the long wire is cut
+# in two and each half has a buffer to drive it. On r15's global-route
+# database, with placement parasitics, this took ldpc_req_ctx's worst path
+# from -73.5 to -18.4 ps and ldpc_req_valid's from -36.8 to +18.8 ps; the
+# buffer at the pin alone gave -35.4 and +9.6 ps. The three nets are routed
+# again with the other changed nets. Clock inputs are left out.
+set input_margin 10
+set input_limit_um 40
+set input_master BUFx12f_ASAP7_75t_SL
+proc repeat_far_inputs {margin limit_um master_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set master [[ord::get_db] findMaster $master_name]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set buffers {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] != 1} continue
+    set iterm [lindex [$net getITerms] 0]
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set paths [find_timing_paths -from [get_ports [$bterm getName]] -path_delay max -sort_by_slack]
+    if {![llength $paths]} continue
+    set slack [get_property [lindex $paths 0] slack]
+    if {$slack >= $margin} continue
+    set box [$bterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$distance <= $limit_um * $dbu} continue
+    # centre of the buffer's loads
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$load getInst] eq $inst} continue
+      lassign [[$load getInst] getLocation] load_x load_y
+      set sum_x [expr {$sum_x + $load_x}]
+      set sum_y [expr {$sum_y + $load_y}]
+      incr loads
+    }
+    if {!$loads} continue
+    set name input_pin_buffer_[llength $buffers]
+    set inner [odb::dbNet_create $block ${name}_net]
+    $iterm disconnect
+    $iterm connect $inner
+    set cell [odb::dbInst_create $block $master $name]
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $inner
+    set new_x [expr {min(max($pin_x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set new_y [expr {min(max($pin_y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $cell setLocation $new_x $new_y
+    $cell setPlacementStatus PLACED
+    $inst setLocation [expr {($new_x + $sum_x / $loads) / 2}] [expr {($new_y + $sum_y / $loads) / 2}]
+    $cell setDoNotTouch 1
+    $inst setDoNotTouch 1
+    lappend buffers $cell $inst
+    puts "Repair: input [$bterm getName], setup [format %.1f $slack] ps, buffer [$inst getName]\
+      [format %.1f [expr {$distance / double($dbu)}]] um from its pin: $name at the pin, [$inst getName] halfway"
+  }
+  puts "Repair: [expr {[llength $buffers] / 2}] inputs given a buffer at the pin"
+  return $buffers
+}
+set input_buffers [repeat_far_inputs $input_margin $input_limit_um $input_master]
+
 # ENDPOINT REGISTERS
 # The release's Vt swaps change the cells that drive a failing path, not the
 # register at its end. A scan flop in SLVT has a shorter setup time and the
@@ -127,14 +209,17 @@ repair_summary registers
 remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin $repair_hold_margin -verbose
+foreach cell $input_buffers {
+  $cell setDoNotTouch 0
+}
 
 # LEGALISATION
-# Untouched cells are locked, so only new and resized cells move.
+# Untouched cells are locked, so only new, resized and moved cells move.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+      && [lindex $before($name) 1] eq [$inst getLocation] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

@@ -420,3 +420,61 @@ CI
 --
 
 ``.ci/run`` in fresh clones of ``ea9a458`` and ``aa50c5f`` with an empty build folder and HOME passed both times: 18 passed, 0 failed, in about 14 minutes, with the grade's lock, design and bench at 909 ps among them (``design 14 of 14``, ``bench 16 of 16``). ``07eaa73``, the build inputs of r14, passed the same way in 16 minutes, run beside r14's repair route. The grade's flow to placement is not in CI: placement alone took about 7 minutes, and CI is at 14 minutes without it. ``make signoff`` builds the grade from synthesis.
+
+Release 1.4: mends of the LDPC drain and of scan_en, run r15
+------------------------------------------------------------
+
+Release 1.4 is the grade with three faults of release 1.3 mended (Releases, Faults found after hand-off): the LDPC drain's length when a request is taken on the edge that takes its context's commit, the filler positions and positions at and above NCB after a retransmission with other bounds, and ``scan_en`` without an input delay in the flow mode. The mends change what is laid out, so the grade is laid out again from synthesis.
+
+Sources and tests
+~~~~~~~~~~~~~~~~~
+
+The grade now synthesises its own copy of the RTL, ``build/g1100/src``: the ECO's patched copy with the patches in ``grade/`` applied on top (``flow/grade.mk``, target ``grade-sources``). Releases 1.1 and 1.2 keep their sources: ``git diff 1d59c01`` over ``rtl/``, ``tb/``, ``eco/``, ``design.json``, the release's constraints, settings, pin file, view rules, sign-off configurations and every flow script that the release runs is empty, and the Makefile only gains the line that includes ``flow/grade.mk``, as at ``07eaa73``. ``tests/`` gains three generated cases and their generator, which no run of release 1.1 or 1.2 names.
+
+* ``grade/drain_length.patch``: a drain that waited for its context takes its length from ``drain_cfg`` of its context when it issues its first beat, as the UCI drain already did.
+* ``grade/drain_mask.patch``: the core latches FILL_START and FILL_START + FILL_LEN with NCB when it takes a commit; the drain finds the lanes of each beat at filler positions or at and above NCB at edge 1 (three comparisons of the beat number with each bound's upper bits and a lane compare of its low four bits), carries them with the beat and clears them at the converge station. Latency is unchanged.
+* ``grade/test_drain.patch``: two tests in the bench. ``drain_mask`` runs the generated case ``drain_mask`` (new data with NCB 1024 over every position, then a retransmission with NCB 300 and filler 40 to 99, and its drain against the model). ``drain_take`` runs the cases ``drain_take_up`` (NCB 64, then 8192) and ``drain_take_down`` (NCB 8192, then 404): before each request the first transmission is opened again and drained, the second is committed with new data, and the request is made 0 to 24 ``clk`` cycles after the COMMIT write completes, in three phases; each drain must equal the first drain of the case or the second, and the sweep must take one request on the commit's own edge (two requests on adjacent edges, the earlier giving the first drain and the later the second). The run ``+test=drain`` runs both. The grade's ``qm`` and ``split`` runs became one run, ``+test=cases +cases=qm,split,narrow``, which runs the same three cases with the same settings, so that the new run fits in sign-off's twelve.
+* ``flow/constraints/kaunas_rcb_1100.sdc``: in the flow mode ``scan_en`` counts from the mean arrival of ``clk`` and, with ``-add_delay``, of ``hclk``, with the scan ports' budget; its setup stays out of repair. The RESETS comment now names the three-stage synchroniser.
+
+``scripts/grade_bench.sh`` (in CI) builds the bench twice. On the ECO's RTL, without the mends, ``drain_take`` fails on its own check for both cases (``[drain_take_up phase 0 delay 6] ... request taken 6 clk edges after the COMMIT write gave 4 beats, ldpc_last on beat 4, neither the first drain (4 beats) nor the second (512 beats)``, and ``drain_take_down`` gave 512 beats where 512 of the first or 26 of the second were right), and ``drain_mask`` fails on the filler lanes of beat 2 (lanes 8 to 15 expected 00, seen the old sums). On the grade's RTL every one of the twelve runs passes, and so do ``drain_take`` and ``drain_mask`` alone. In every phase the commit was taken on the edge 6 ``clk`` edges after the COMMIT write completed, and the requests taken on edges 1 to 5 gave the first drain and those on edges 6 to 24 the second.
+
+``signoff run signoff/kaunas_rcb_1100.toml --only design,bench,coverage,mutants`` on the grade's copy (``--out build/signoff/grade_fn``, 4 threads): design 14 of 14, bench 16 of 16, coverage 3 of 3, mutants 2 of 2 items passed; the one control survivor is mutant 93 of the UCI bank gate, which ``tb/formal/uci_gate_open.sby`` proves to change no output. ``.ci/run`` in a fresh clone of ``add6ed2`` with an empty build folder and HOME: 20 passed, 0 failed, in 36 minutes (2,173 s); the grade's coverage and mutants and ``scripts/grade_bench.sh`` are new in it.
+
+Run r15
+~~~~~~~
+
+Run r15 is the grade's flow (``make grade-final grade-views``) in a fresh clone of ``580a924``, whose layout inputs are those of the commits after it up to the repair stage, with an empty build folder and HOME, at 8 threads, started at 07:52 UTC.
+
+* Synthesis: 114,723 cells (114,480 in r14).
+* Clock tree: the same 19 gates split into 84 copies. The repair after the tree ended at -53.2 ps in setup with 336 endpoints below its margin, and hold repair then added 2,497 buffers for 2,535 endpoints (flow's timer, placement parasitics). The scan-enable network reaches 17,496 SE pins through 386 buffers and took 1 hold buffer.
+* Global route: no overflow (M2 48.6%, M3 38.5%, M4 33.9%, M5 to M7 10.6% or less). The repair at global route went from -45.9 to -44.9 ps on ``u_store.u_drain.ldpc_credits[4]``, with 805 endpoints below its 45 ps margin.
+
+With placement parasitics in func mode, the global-route database has 33 endpoints below zero, every one of them in ``u_store.u_drain`` and every worst path from the input ``ldpc_req_ctx`` (worst -73.5 ps at ``ldpc_credits[3]``). The input's buffer (``input1046``) stands at (74.6, 92.3) um, 137.9 um from its pin on the south edge, beside the drain's request registers in the middle of the die, so the wire from the pin hangs on the constraints' outside driver: 108.9 ps with a 152.7 ps slew at the buffer's input. The registers' clock arrives 322 ps after the source, against a mean of 372 ps in the same estimate, which takes 50 ps more off the input's budget. ``ldpc_req_valid``'s buffer stands 130.2 um from its pin, with its worst path at -36.8 ps. Trials on the same database and estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - ``ldpc_req_ctx`` worst setup (ps)
+     - ``ldpc_req_valid`` worst setup (ps)
+   * - none
+     - -73.5
+     - -36.8
+   * - the buffer moved to the pin
+     - -35.4
+     - +9.6
+   * - the buffer moved halfway to its loads
+     - -33.7
+     - +4.5
+   * - a new buffer at the pin and the old one halfway
+     - -18.4
+     - +18.8
+   * - a new buffer at the pin's third and the old one at two thirds
+     - -30.5
+     - +5.0
+
+The repair stage (``flow/grade_repair.tcl``) now gives every input whose worst setup path is below 10 ps and whose buffer stands more than 40 um from its pin a new buffer at the pin, and moves the old one halfway to its loads. The flow's own repairs cannot do this: the buffer is not a port buffer that ``flow/port_buffers.tcl`` moves, and no repair reached the port's wire in the repairs after the tree and at global route.
+
+The detailed route ended with 0 violations after eight passes (39,504, 6,536, 5,007, then 202, 22, 1, 1 and 0; 794,729 um of wire), from 09:16 to 11:23 UTC, more than twice r14's 56 minutes. The release ECO (``flow/eco.tcl``) then read ``ECO before: setup -16.6 ps, hold 1.9 ps`` with its own extraction, the worst endpoint ``u_store.u_drain.ldpc_credits[3]``: extracted wires took the drain's paths from -73.5 ps in the placement estimate to -16.6 ps. Its repair, with a 12 ps margin, reached -9.1 ps on ``ldpc_credits[4]`` with 7 endpoints below the margin, and stopped there; its buffering of ``input1046``'s net failed (RSZ-0075). It added 160 hold buffers and 20 slew buffers: 180 new cells, 3 resized, 383 nets for the whole-block route, which started at 11:26.
+
+The repair stage as changed was run once outside the run, on r15's routed database before the ECO and its extraction (``5_4_routed.odb`` and ``.spef`` as its input, in a scratch folder): ``Repair before: setup -16.6 ps``; ``ldpc_req_ctx`` got ``input_pin_buffer_0`` at its pin and ``input1046`` halfway (``ldpc_req_valid``'s worst path was above 10 ps with extracted wires, so it was left alone); 9 registers at the end of setup paths below 10 ps went to SLVT; 4 hold buffers; 11 nets to route. Its own ``after`` line, ``setup 10.5 ps``, does not count the three changed nets, which have no wires until the route, so it is not a figure of the result. The incremental route of those nets was not run outside the run, because the whole-block route of r15 took the machine's memory.

@@ -4,6 +4,8 @@ Kaunas-RCB is the PUSCH repetition type-B soft combiner with UCI-on-PUSCH extrac
 
 ![routed layout of release 1.3, run r14](runs/img/grade_r14_small.png)
 
+Release 1.4, the 1100 MHz grade with three faults of release 1.3 mended (the LDPC drain's length when a request meets its context's commit, the drain's filler and NCB positions after a retransmission, and `scan_en` untimed in the flow mode), is **not built yet and not signed off**. Its RTL patches, tests and constraints are in the repository and pass their tests; its release run r15 had reached the release ECO's whole-block route when this session ended, and is recorded so far in the grade's record (Release 1.4). Releases 1.1 to 1.3 keep all three faults, as the release note says.
+
 Release 1.3, the 1100 MHz speed grade, is handed over from release run r14 and is **signed off** at the level `kaunas_rcb_1100`; the picture is its final layout. It is release 1.2's function with `clk` at 909 ps on the same outline, pins, pin order, M9 straps, macros, modes and scan (specification, Speed grade 1100 MHz). Run r14, `make signoff LEVELS=grade SIGNOFF_ARGS=--record` in a fresh clone of `07eaa73` whose build folder started empty, at 8 threads and in one piece, ended `SIGNOFF PASS kaunas_rcb_1100: 27 passed`, and `signoff run --release` on its build `SIGNOFF PASS` with 28 checks, `record` 19 of 19. Setup passes by 0.17 ps at SS, on one endpoint. The release note is [doc/release.rst](doc/release.rst), and the record of the grade is [runs/grade.rst](runs/grade.rst).
 
 Release 1.2 is handed over from run r13 and is **signed off**. It is release 1.1 with one change, made as a functional ECO on release 1.1's routed database: the STATUS busy bits of a context hold one value while a commit waits for a drain of that context. Run r13, `make signoff` in a fresh clone whose build folder started empty, rebuilt release 1.1 (`SIGNOFF PASS`, 28 checks, r12's figures) and then made the ECO (`SIGNOFF PASS`, 29 checks, among them frozen, equiv and rtl against the patched design, and the plan's goals of at most 12 added cells and 40 rerouted nets: 8 and 24). Every own check passes on both. The release note is [doc/release.rst](doc/release.rst), and the record of the ECO is [runs/eco.rst](runs/eco.rst).
@@ -64,6 +66,17 @@ Closed for the 1100 MHz grade (release 1.3):
 - Release run r14: `make signoff LEVELS=grade SIGNOFF_ARGS=--record` at `07eaa73` in a fresh clone with an empty build folder, 8 threads, 3 hours 51 minutes in one piece: `SIGNOFF PASS` with 27 checks and 12 of 12 own checks passing; `signoff run --release` on its build `SIGNOFF PASS` with 28. Views in `build/views-1100` with `VERSION` 1.3 and the commit; figures in `runs/signoff.csv`; release note in `doc/release.rst`.
 - `make signoff LEVELS=grade` builds and judges the grade with every own check; CI runs the grade's lock, design and bench at 909 ps.
 
+Closed for release 1.4 (not yet laid out):
+- The mends as patches on the ECO's copy, applied for the grade alone (`grade/drain_length.patch`, `grade/drain_mask.patch`; `make grade-sources` writes `build/g1100/src`), so that releases 1.1 and 1.2 keep their inputs. The specification's Units and Speed grade sections describe them.
+- Tests of both drain faults in the grade's bench (`grade/test_drain.patch`, runs `drain_take`, `drain_mask` and `drain`, three new generated cases). `scripts/grade_bench.sh`, in CI, shows each failing on the ECO's RTL on its own check and passing on the grade's, with every other run of the grade's bench. Sign-off's design, bench, coverage and mutants pass on the grade's copy; CI runs its coverage and mutants too. The grade's `qm` and `split` runs are one run, `+test=cases +cases=qm,split,narrow`, so that the twelve runs hold the new one.
+- The grade's constraints give `scan_en` an input delay on `clk` and `hclk` in the flow mode, and its hold repair reached all 17,496 SE pins in r15 (1 hold buffer). The RESETS comment names the three-stage synchroniser.
+- `.ci/run` in a fresh clone of `add6ed2`: 20 passed, 0 failed, in 36 minutes. The commits after it change only records, documents and `flow/grade_repair.tcl`, which CI does not run.
+
+Open for release 1.4:
+- The release run r15 (the grade's flow from synthesis in a fresh clone, 8 threads) did not reach sign-off in this session, so release 1.4 is not signed off and has no views. Its routed database had 0 router violations; the release ECO read -16.6 ps in setup with extracted parasitics and repaired it to -9.1 ps, all on the drain's request registers, fed by `ldpc_req_ctx` whose input buffer placement left 138 um from the pin. `flow/grade_repair.tcl` now puts a buffer at the pin of such an input and moves its buffer halfway to the loads; it ran once on r15's routed database outside the run (Release 1.4 in the grade's record) and has not yet run in a release run. The stages of r15 are kept under `/var/cache`, outside the repository, and `make signoff LEVELS=grade` rebuilds them.
+- Releases 1.1, 1.2 and 1.3 are not built again and keep the three faults; their constraints (`flow/constraints/kaunas_rcb.sdc` and release 1.3's) keep the comment on the two-flop synchroniser.
+- `scripts/grade_bench.sh` repeats the build and run functions of `scripts/eco_bench.sh` (the duplicates tool lists them), and the grade's source rule repeats the shape of the ECO's.
+
 Open for the 1100 MHz grade:
 - Setup passes by 0.17 ps at SS on `u_place.g_lane[8].u_lane.pos_q[9]`, a path of the position generator whose launch clock arrives 116 ps after its capture clock. It has no cell left to swap, and sizing its gates up made it slower (trial g4b).
 - The release ECO's whole-block route moved setup by -57.4 ps in g3 (+13.0 to -44.4 ps), and Vt swaps and the repair stage took it back. An incremental route of the ECO's 381 nets beside the detailed route's wires (trial g4a) reached 4 million violations and stopped on signal 11; we did not find the cause.
@@ -86,9 +99,11 @@ The test command is `make ci`. `.ci/run` calls it.
 
 | command | what it does |
 |---|---|
-| `make ci` | model checks, case check, four-state check, the busy-bit test, sign-off function checks with coverage for release 1.1 and the ECO, the grade's lock and bench at 909 ps, flow to placement, floorplan targets, SLVT share, scan shift, early sign-off |
+| `make ci` | model checks, case check, four-state check, the busy-bit test, the grade's drain tests, sign-off function checks with coverage for release 1.1 and the ECO, the grade's lock, bench at 909 ps, coverage and mutants, flow to placement, floorplan targets, SLVT share, scan shift, early sign-off |
 | `make` | everything up to GDS and the hand-off views in `build/views` (about 3 hours at 8 threads, 41 GB at each detailed route; r12 took 2 hours 15 minutes from placement to the final database) |
 | `make signoff` | release 1.1, the ECO of 1.2 and the 1100 MHz grade to GDS and their views (`build/views-1.1`, `build/views`, `build/views-1100`), then `signoff run` and the own checks on every level and the busy-bit test on the ECO netlist (`scripts/signoff.sh`; `LEVELS=eco` or `LEVELS=grade` judges one level alone; at 8 threads r13 took 1 hour 18 minutes to release 1.1's detailed route and about 3 hours 10 minutes for the rest; `LEVELS=grade` took 3 hours 51 minutes in r14) |
+| `make grade-sources` | the grade's copy of the RTL and bench in `build/g1100/src`: the ECO's copy with the patches in `grade/` |
+| `bash scripts/grade_bench.sh` | the drain tests on the ECO's RTL (must fail) and every run of the grade's bench on the grade's RTL |
 | `make grade-place`, `grade-cts`, `grade-grt`, `grade-route`, `grade-final`, `grade-views` | the 1100 MHz grade's flow (variant `g1100`) to that stage, its views in `build/views-1100` |
 | `make signoff LEVELS=grade` | the grade alone to GDS, its views, `signoff run signoff/kaunas_rcb_1100.toml` and the own checks |
 | `make eco-final` | the functional ECO on the release database, with the incremental route of the changed nets, to GDS (`build/flow/results/asap7/kaunas_rcb/eco`) |
@@ -112,6 +127,7 @@ The test command is `make ci`. `.ci/run` calls it.
 | `flow/` | constraints, pin-order file, flow settings and Tcl stages |
 | `signoff/` | sign-off configurations of release 1.1, the ECO and the 1100 MHz grade, the release's shared settings, the locked limits and the pending list |
 | `eco/` | RTL and bench patches of release 1.2, and its design description |
+| `grade/` | RTL and bench patches of the 1100 MHz grade from release 1.4 on, applied to the ECO's copy |
 | `scripts/` | CI, `make signoff` and the own checks (floorplan, SLVT, scan shift, clock report, views, LEF pins, timing models, latency table, unit sizes) |
 | `doc/` | specification, interface, floorplan, integration notes, design review |
 | `runs/` | runs table and run records |
