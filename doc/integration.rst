@@ -369,7 +369,7 @@ Hand-off views
 Speed grade 1100 MHz
 --------------------
 
-The 1100 MHz grade (level ``kaunas_rcb_1100``, views in ``build/views-1100`` from ``make grade-views``) is a drop-in replacement for release 1.2 with ``clk`` at 909 ps. It is release 1.3, signed off from release run r14 (Speed grade 1100 MHz, in the run records), and the figures below are r14's.
+The 1100 MHz grade (level ``kaunas_rcb_1100``, views in ``build/views-1100`` from ``make grade-views``) is a drop-in replacement for release 1.2 with ``clk`` at 909 ps. It is release 1.3, signed off from release run r14 (Speed grade 1100 MHz, in the run records), and the figures below are r14's. Release 1.3 has the three faults that the release note lists; release 1.4, which mends them without changing ports, budgets or latency, is not yet signed off.
 
 The pins, their order, the outline, the M9 supply pins and the LEF abstract's size and pins are release 1.2's (``scripts/compare_lef_pins.py`` against release 1.2's abstract passes on all 496 pins). The port budgets in nanoseconds and the scan chains are unchanged. What changes for the chip is the following:
 

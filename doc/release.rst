@@ -24,6 +24,11 @@ Three faults were found in release 1.3 after it was handed over. Release 1.4 men
 
 A decoder that takes releases 1.1 to 1.3 should not request an LDPC drain of a context while a commit of that context may be taken (PENDING high in STATUS, or within a few ``clk`` cycles of a COMMIT write), and should treat filler positions and positions at and above NCB as zero itself after a retransmission whose NCB or filler range differs from the new-data opening's. ``scan_en`` should change with both clocks stopped in every release (Integration notes, Scan).
 
+Release 1.4 (not handed over)
+-----------------------------
+
+Release 1.4 is to be the 1100 MHz grade with the three faults above mended: the two of the LDPC drain in the grade's RTL (``grade/drain_length.patch``, ``grade/drain_mask.patch``) and ``scan_en``'s input delay in the flow mode of the grade's constraints, with the drain tests added to the grade's bench (``grade/test_drain.patch``). Ports, registers, budgets, latency and the footprint stay those of release 1.3. It is laid out again from synthesis in release run r15, which had not reached sign-off when this note was written, so release 1.4 is not signed off, has no views and is not handed over. Its record so far is in the run records (Speed grade 1100 MHz, Release 1.4).
+
 Release 1.3
 -----------
 

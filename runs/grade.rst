@@ -438,7 +438,7 @@ The grade now synthesises its own copy of the RTL, ``build/g1100/src``: the ECO'
 
 ``scripts/grade_bench.sh`` (in CI) builds the bench twice. On the ECO's RTL, without the mends, ``drain_take`` fails on its own check for both cases (``[drain_take_up phase 0 delay 6] ... request taken 6 clk edges after the COMMIT write gave 4 beats, ldpc_last on beat 4, neither the first drain (4 beats) nor the second (512 beats)``, and ``drain_take_down`` gave 512 beats where 512 of the first or 26 of the second were right), and ``drain_mask`` fails on the filler lanes of beat 2 (lanes 8 to 15 expected 00, seen the old sums). On the grade's RTL every one of the twelve runs passes, and so do ``drain_take`` and ``drain_mask`` alone. In every phase the commit was taken on the edge 6 ``clk`` edges after the COMMIT write completed, and the requests taken on edges 1 to 5 gave the first drain and those on edges 6 to 24 the second.
 
-``signoff run signoff/kaunas_rcb_1100.toml --only design,bench,coverage,mutants`` on the grade's copy (``--out build/signoff/grade_fn``, 4 threads): design 14 of 14, bench 16 of 16, coverage 3 of 3, mutants 2 of 2 items passed; the one control survivor is mutant 93 of the UCI bank gate, which ``tb/formal/uci_gate_open.sby`` proves to change no output. ``.ci/run`` in a fresh clone of ``add6ed2`` with an empty build folder and HOME: 20 passed, 0 failed, in 36 minutes (2,173 s); the grade's coverage and mutants and ``scripts/grade_bench.sh`` are new in it.
+``signoff run signoff/kaunas_rcb_1100.toml --only design,bench,coverage,mutants`` on the grade's copy (``--out build/signoff/grade_fn``, 4 threads): design 14 of 14, bench 16 of 16, coverage 3 of 3, mutants 2 of 2 items passed; the one control survivor is mutant 93 of the UCI bank gate, which ``tb/formal/uci_gate_open.sby`` proves to change no output. ``.ci/run`` in fresh clones of ``add6ed2`` and ``988ab57`` with an empty build folder and HOME: 20 passed, 0 failed, in 36 minutes (2,173 s) and 30 minutes (1,796 s, beside r15's whole-block route); the grade's coverage and mutants and ``scripts/grade_bench.sh`` are new in it.
 
 Run r15
 ~~~~~~~
@@ -478,3 +478,7 @@ The repair stage (``flow/grade_repair.tcl``) now gives every input whose worst s
 The detailed route ended with 0 violations after eight passes (39,504, 6,536, 5,007, then 202, 22, 1, 1 and 0; 794,729 um of wire), from 09:16 to 11:23 UTC, more than twice r14's 56 minutes. The release ECO (``flow/eco.tcl``) then read ``ECO before: setup -16.6 ps, hold 1.9 ps`` with its own extraction, the worst endpoint ``u_store.u_drain.ldpc_credits[3]``: extracted wires took the drain's paths from -73.5 ps in the placement estimate to -16.6 ps. Its repair, with a 12 ps margin, reached -9.1 ps on ``ldpc_credits[4]`` with 7 endpoints below the margin, and stopped there; its buffering of ``input1046``'s net failed (RSZ-0075). It added 160 hold buffers and 20 slew buffers: 180 new cells, 3 resized, 383 nets for the whole-block route, which started at 11:26.
 
 The repair stage as changed was run once outside the run, on r15's routed database before the ECO and its extraction (``5_4_routed.odb`` and ``.spef`` as its input, in a scratch folder): ``Repair before: setup -16.6 ps``; ``ldpc_req_ctx`` got ``input_pin_buffer_0`` at its pin and ``input1046`` halfway (``ldpc_req_valid``'s worst path was above 10 ps with extracted wires, so it was left alone); 9 registers at the end of setup paths below 10 ps went to SLVT; 4 hold buffers; 11 nets to route. Its own ``after`` line, ``setup 10.5 ps``, does not count the three changed nets, which have no wires until the route, so it is not a figure of the result. The incremental route of those nets was not run outside the run, because the whole-block route of r15 took the machine's memory.
+
+.. figure:: img/grade_r15_routed.png
+
+   Run r15, release 1.4: the detailed route's database (``5_4_routed.odb``) with its wires, drawn by ``flow/picture.tcl``. The drain's request registers and ``input1046`` sit left of the centre, about 92 um above the south pins.

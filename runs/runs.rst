@@ -266,3 +266,13 @@ Every run that decided something, newest last. Placement runs take their timing 
      - 0 router violations, DRC passes
      - 119,246 final cells, 16,610 um2 of cell area
      - :doc:`grade`
+   * - full r15 (release run of 1.4)
+     - ``580a924``, fresh clone, empty build folder; moved to ``988ab57`` before its repair stage
+     - the release ECO's whole-block route, which the end of the session stopped
+     - -9.1 (release ECO, extracted, after its repair)
+     - not recorded
+     - +1.9 before the ECO's hold repair
+     - 0
+     - 0 router violations after the detailed route
+     - 119,853 cells at global route
+     - :doc:`grade`

@@ -42,7 +42,7 @@ The RTL was frozen at commit `319827d`. Its synthesis gave 13,306.0 um2 of stand
 
 ## Status
 
-The figures below name their run. Commit `1d59c01` holds the build inputs of release run r13, and the commit that records r13 holds its figures; `5172a05` holds those of r12. The column of release 1.3 is from release run r14, made from commit `07eaa73` in a fresh clone with an empty build folder; the commit that records r14 holds its figures. Its trial runs g0 to g4c are in the grade's record.
+The figures below name their run. Commit `1d59c01` holds the build inputs of release run r13, and the commit that records r13 holds its figures; `5172a05` holds those of r12. The column of release 1.3 is from release run r14, made from commit `07eaa73` in a fresh clone with an empty build folder; the commit that records r14 holds its figures. Its trial runs g0 to g4c are in the grade's record. The figures of release 1.4's run r15 so far come from a fresh clone of `580a924`, moved to `988ab57` before its repair stage; their layout inputs up to the release ECO are the same.
 
 Closed:
 - Specification, interface and design review (R1 to R14, S1 to S6, I1 to I7) in `doc/`. The specification's Size section gives the measured cells per unit and the cost of 12 lanes (I5).
@@ -70,11 +70,11 @@ Closed for release 1.4 (not yet laid out):
 - The mends as patches on the ECO's copy, applied for the grade alone (`grade/drain_length.patch`, `grade/drain_mask.patch`; `make grade-sources` writes `build/g1100/src`), so that releases 1.1 and 1.2 keep their inputs. The specification's Units and Speed grade sections describe them.
 - Tests of both drain faults in the grade's bench (`grade/test_drain.patch`, runs `drain_take`, `drain_mask` and `drain`, three new generated cases). `scripts/grade_bench.sh`, in CI, shows each failing on the ECO's RTL on its own check and passing on the grade's, with every other run of the grade's bench. Sign-off's design, bench, coverage and mutants pass on the grade's copy; CI runs its coverage and mutants too. The grade's `qm` and `split` runs are one run, `+test=cases +cases=qm,split,narrow`, so that the twelve runs hold the new one.
 - The grade's constraints give `scan_en` an input delay on `clk` and `hclk` in the flow mode, and its hold repair reached all 17,496 SE pins in r15 (1 hold buffer). The RESETS comment names the three-stage synchroniser.
-- `.ci/run` in a fresh clone of `add6ed2`: 20 passed, 0 failed, in 36 minutes. The commits after it change only records, documents and `flow/grade_repair.tcl`, which CI does not run.
+- `.ci/run` in fresh clones of `add6ed2` and `988ab57` with an empty build folder and HOME: 20 passed, 0 failed, in 36 and 30 minutes. The commits after `988ab57` change only records and documents.
 
 Open for release 1.4:
 - The release run r15 (the grade's flow from synthesis in a fresh clone, 8 threads) did not reach sign-off in this session, so release 1.4 is not signed off and has no views. Its routed database had 0 router violations; the release ECO read -16.6 ps in setup with extracted parasitics and repaired it to -9.1 ps, all on the drain's request registers, fed by `ldpc_req_ctx` whose input buffer placement left 138 um from the pin. `flow/grade_repair.tcl` now puts a buffer at the pin of such an input and moves its buffer halfway to the loads; it ran once on r15's routed database outside the run (Release 1.4 in the grade's record) and has not yet run in a release run. The stages of r15 are kept under `/var/cache`, outside the repository, and `make signoff LEVELS=grade` rebuilds them.
-- Releases 1.1, 1.2 and 1.3 are not built again and keep the three faults; their constraints (`flow/constraints/kaunas_rcb.sdc` and release 1.3's) keep the comment on the two-flop synchroniser.
+- Releases 1.1, 1.2 and 1.3 are not built again and keep the three faults. Release 1.1's and 1.2's constraints (`flow/constraints/kaunas_rcb.sdc`) still call the reset synchroniser two-flop, and release 1.3 was built with the same comment; changing that file would change release 1.1's inputs.
 - `scripts/grade_bench.sh` repeats the build and run functions of `scripts/eco_bench.sh` (the duplicates tool lists them), and the grade's source rule repeats the shape of the ECO's.
 
 Open for the 1100 MHz grade:
