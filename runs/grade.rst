@@ -482,3 +482,6 @@ The repair stage as changed was run once outside the run, on r15's routed databa
 .. figure:: img/grade_r15_routed.png
 
    Run r15, release 1.4: the detailed route's database (``5_4_routed.odb``) with its wires, drawn by ``flow/picture.tcl``. The drain's request registers and ``input1046`` sit left of the centre, about 92 um above the south pins.
+
+The whole-block route went through 40,147 violations after its first pass and 6,251 after its second, at the pace of the detailed route, and was in its third pass when the session had to land. It was stopped then, with no database of its own written, so r15 ends with the release ECO's database (``5_4_eco.odb``) as its last stage. It has no sign-off, no views and no figures in ``runs/signoff.csv``. The next run goes on from that database in the clone, after moving it to the commit that holds the changes, and rebuilds nothing before it, since every stage is rebuilt by its inputs' content.
+

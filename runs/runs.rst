@@ -268,7 +268,7 @@ Every run that decided something, newest last. Placement runs take their timing 
      - :doc:`grade`
    * - full r15 (release run of 1.4)
      - ``580a924``, fresh clone, empty build folder; moved to ``988ab57`` before its repair stage
-     - the release ECO's whole-block route, which the end of the session stopped
+     - the release ECO's database; its whole-block route was stopped in its third pass when the session landed
      - -9.1 (release ECO, extracted, after its repair)
      - not recorded
      - +1.9 before the ECO's hold repair

@@ -4,7 +4,7 @@ Kaunas-RCB is the PUSCH repetition type-B soft combiner with UCI-on-PUSCH extrac
 
 ![routed layout of release 1.3, run r14](runs/img/grade_r14_small.png)
 
-Release 1.4, the 1100 MHz grade with three faults of release 1.3 mended (the LDPC drain's length when a request meets its context's commit, the drain's filler and NCB positions after a retransmission, and `scan_en` untimed in the flow mode), is **not built yet and not signed off**. Its RTL patches, tests and constraints are in the repository and pass their tests; its release run r15 had reached the release ECO's whole-block route when this session ended, and is recorded so far in the grade's record (Release 1.4). Releases 1.1 to 1.3 keep all three faults, as the release note says.
+Release 1.4, the 1100 MHz grade with three faults of release 1.3 mended (the LDPC drain's length when a request meets its context's commit, the drain's filler and NCB positions after a retransmission, and `scan_en` untimed in the flow mode), is **not built yet and not signed off**. Its RTL patches, tests and constraints are in the repository and pass their tests; its release run r15 was in the release ECO's whole-block route when the session had to land and was stopped there; it is recorded so far in the grade's record (Release 1.4). Releases 1.1 to 1.3 keep all three faults, as the release note says.
 
 Release 1.3, the 1100 MHz speed grade, is handed over from release run r14 and is **signed off** at the level `kaunas_rcb_1100`; the picture is its final layout. It is release 1.2's function with `clk` at 909 ps on the same outline, pins, pin order, M9 straps, macros, modes and scan (specification, Speed grade 1100 MHz). Run r14, `make signoff LEVELS=grade SIGNOFF_ARGS=--record` in a fresh clone of `07eaa73` whose build folder started empty, at 8 threads and in one piece, ended `SIGNOFF PASS kaunas_rcb_1100: 27 passed`, and `signoff run --release` on its build `SIGNOFF PASS` with 28 checks, `record` 19 of 19. Setup passes by 0.17 ps at SS, on one endpoint. The release note is [doc/release.rst](doc/release.rst), and the record of the grade is [runs/grade.rst](runs/grade.rst).
 
