@@ -79,6 +79,13 @@ foreach net [$block getNets] {
 # from -73.5 to -18.4 ps and ldpc_req_valid's from -36.8 to +18.8 ps; the
 # buffer at the pin alone gave -35.4 and +9.6 ps. The three nets are routed
 # again with the other changed nets. Clock inputs are left out.
+#
+# The incremental global route starts before the first edit. It routes
+# again only the nets that its callbacks see changing, so a net made or a
+# cell moved before it starts keeps no guide or a stale one: in r15 the
+# second input's new net had no guide after the route.
+remove_fillers
+global_route -start_incremental
 set input_margin 10
 set input_limit_um 40
 set input_master BUFx12f_ASAP7_75t_SL
@@ -206,8 +213,6 @@ repair_summary registers
 # path read +7.2 ps with estimated wires on the changed nets and -3.3 ps once
 # they were routed and extracted, against -4.2 ps before. What the register
 # swaps leave below zero in setup stays for sign-off to show.
-remove_fillers
-global_route -start_incremental
 repair_timing -hold -hold_margin $repair_hold_margin -verbose
 foreach cell $input_buffers {
   $cell setDoNotTouch 0
