@@ -64,6 +64,60 @@ foreach net [$block getNets] {
   set pins_before([$net getName]) [net_pins $net]
 }
 
+# ENDPOINT REGISTERS
+# The release's Vt swaps change the cells that drive a failing path, not the
+# register at its end. A scan flop in SLVT has a shorter setup time and the
+# same size and pins, so the swap needs no new wire: on g3's database it
+# took u_place.g_lane[8].u_lane.pos_q[9] from -3.3 to +1.1 ps after the
+# route of trial g4b, where sizing the path's OR5 gates up made it worse.
+# Every register whose D pin is below a larger margin than the repair's
+# (no wire changes) takes SLVT, if its setup slack improves and no hold path
+# through it falls below the hold margin (or, if one already was, falls
+# further).
+set register_margin 10
+proc register_hold {cell} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin is_register_clock]} continue
+    set slack [get_property $pin slack_min]
+    if {$slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+set ends {}
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -slack_max $register_margin] {
+  set end [get_property $path endpoint]
+  if {[get_property $end is_port]} continue
+  lappend ends [get_full_name $end]
+}
+set register_swaps 0
+foreach end [lsort -unique $ends] {
+  set pin [get_pins $end]
+  set cell [get_cells -of_objects $pin]
+  set inst [sta::sta_to_db_inst $cell]
+  set master [$inst getMaster]
+  if {![regexp {^((SDF|DFF)\S+)_ASAP7_75t_(L|R)$} [$master getName] match base]} continue
+  set swap [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+  if {$swap eq "NULL"} continue
+  set setup_before [get_property $pin slack_max]
+  set hold_before [register_hold $cell]
+  $inst swapMaster $swap
+  set setup_after [get_property $pin slack_max]
+  set hold_after [register_hold $cell]
+  if {$setup_after <= $setup_before || $hold_after < min($repair_hold_margin, $hold_before)} {
+    $inst swapMaster $master
+  } else {
+    incr register_swaps
+    puts "Repair: [get_full_name $cell] to SLVT, setup [format %.1f $setup_before] to\
+      [format %.1f $setup_after] ps, hold [format %.1f $hold_before] to [format %.1f $hold_after] ps"
+  }
+}
+puts "Repair: [llength [lsort -unique $ends]] register endpoints below $register_margin ps,\
+  $register_swaps registers to SLVT"
+repair_summary registers
+
 # INPUT BUFFERS
 # Global placement leaves an input's buffer beside its loads, so a buffer far
 # from its pin leaves the wire from the pin on the outside driver of the
@@ -80,10 +134,13 @@ foreach net [$block getNets] {
 # buffer at the pin alone gave -35.4 and +9.6 ps. The three nets are routed
 # again with the other changed nets. Clock inputs are left out.
 #
-# The incremental global route starts before the first edit. It routes
-# again only the nets that its callbacks see changing, so a net made or a
-# cell moved before it starts keeps no guide or a stale one: in r15 the
-# second input's new net had no guide after the route.
+# The incremental global route starts before this edit. It routes again
+# only the nets that its callbacks see changing, so a net made or a cell
+# moved before it starts keeps no guide or a stale one: in r15 the second
+# input's new net had no guide after the route. The register swaps come
+# before it starts, since the incremental route takes the wires off every
+# net of a cell that changes master while it runs (in r15 the five nets of
+# the one swapped register, its clock leaf among them).
 remove_fillers
 global_route -start_incremental
 set input_margin 10
@@ -152,60 +209,6 @@ proc repeat_far_inputs {margin limit_um master_name} {
   return $buffers
 }
 set input_buffers [repeat_far_inputs $input_margin $input_limit_um $input_master]
-
-# ENDPOINT REGISTERS
-# The release's Vt swaps change the cells that drive a failing path, not the
-# register at its end. A scan flop in SLVT has a shorter setup time and the
-# same size and pins, so the swap needs no new wire: on g3's database it
-# took u_place.g_lane[8].u_lane.pos_q[9] from -3.3 to +1.1 ps after the
-# route of trial g4b, where sizing the path's OR5 gates up made it worse.
-# Every register whose D pin is below a larger margin than the repair's
-# (no wire changes) takes SLVT, if its setup slack improves and no hold path
-# through it falls below the hold margin (or, if one already was, falls
-# further).
-set register_margin 10
-proc register_hold {cell} {
-  set worst 1e9
-  foreach pin [get_pins -of_objects $cell] {
-    if {[get_property $pin is_register_clock]} continue
-    set slack [get_property $pin slack_min]
-    if {$slack ne "INF" && $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
-set ends {}
-foreach path [find_timing_paths -path_delay max -group_path_count 100000 -slack_max $register_margin] {
-  set end [get_property $path endpoint]
-  if {[get_property $end is_port]} continue
-  lappend ends [get_full_name $end]
-}
-set register_swaps 0
-foreach end [lsort -unique $ends] {
-  set pin [get_pins $end]
-  set cell [get_cells -of_objects $pin]
-  set inst [sta::sta_to_db_inst $cell]
-  set master [$inst getMaster]
-  if {![regexp {^((SDF|DFF)\S+)_ASAP7_75t_(L|R)$} [$master getName] match base]} continue
-  set swap [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
-  if {$swap eq "NULL"} continue
-  set setup_before [get_property $pin slack_max]
-  set hold_before [register_hold $cell]
-  $inst swapMaster $swap
-  set setup_after [get_property $pin slack_max]
-  set hold_after [register_hold $cell]
-  if {$setup_after <= $setup_before || $hold_after < min($repair_hold_margin, $hold_before)} {
-    $inst swapMaster $master
-  } else {
-    incr register_swaps
-    puts "Repair: [get_full_name $cell] to SLVT, setup [format %.1f $setup_before] to\
-      [format %.1f $setup_after] ps, hold [format %.1f $hold_before] to [format %.1f $hold_after] ps"
-  }
-}
-puts "Repair: [llength [lsort -unique $ends]] register endpoints below $register_margin ps,\
-  $register_swaps registers to SLVT"
-repair_summary registers
 
 # REPAIRS
 # Hold only, with buffers on the hold paths. Setup is not repaired here with
@@ -309,6 +312,20 @@ puts "Repair edits: $new_cells new cells, $resized resized or moved, $vt_changed
   $removed removed, [dict size $changed] nets to route ($unwired of them without wires\
   but with the same pins)"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
+# A net that lost its wires in the incremental route is routed too.
+set lost 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL" || [dict exists $changed [$net getName]]} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  dict set changed [$net getName] 1
+  incr lost
+}
+if {$lost} {
+  set file [open $results/5_4_eco_nets.txt w]
+  puts $file [join [lsort [dict keys $changed]] \n]
+  close $file
+}
+puts "Repair: $lost nets lost their wires in the incremental global route and are routed too"
 foreach name [dict keys $changed] {
   set net [$block findNet $name]
   if {$net ne "NULL" && ![llength [$net getGuides]]} {
