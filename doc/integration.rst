@@ -369,7 +369,7 @@ Hand-off views
 Speed grade 1100 MHz
 --------------------
 
-The 1100 MHz grade (level ``kaunas_rcb_1100``, views in ``build/views-1100`` from ``make grade-views``) is a drop-in replacement for release 1.2 with ``clk`` at 909 ps. It is release 1.3, signed off from release run r14 (Speed grade 1100 MHz, in the run records), and the figures below are r14's. Release 1.3 has the three faults that the release note lists; release 1.4, which mends them without changing ports, budgets or latency, is not yet signed off.
+The 1100 MHz grade (level ``kaunas_rcb_1100``, views in ``build/views-1100`` from ``make grade-views``) is a drop-in replacement for release 1.2 with ``clk`` at 909 ps. Release 1.3 was signed off from release run r14 and has the three faults that the release note lists. Release 1.4 mends them without changing ports, budgets or latency, and is signed off from release run r15 (Speed grade 1100 MHz, in the run records); it replaces release 1.3 in the same footprint. The figures below are r14's and r15's.
 
 The pins, their order, the outline, the M9 supply pins and the LEF abstract's size and pins are release 1.2's (``scripts/compare_lef_pins.py`` against release 1.2's abstract passes on all 496 pins). The port budgets in nanoseconds and the scan chains are unchanged. What changes for the chip is the following:
 
@@ -379,27 +379,34 @@ The pins, their order, the outline, the M9 supply pins and the LEF abstract's si
    * - item
      - release 1.2 (r13)
      - release 1.3 (r14)
+     - release 1.4 (r15)
    * - ``clk`` period
      - 1.0 ns
+     - 0.909 ns
      - 0.909 ns
    * - ``clk`` mean insertion at SS / TT / FF
      - 416.4 / 311.7 / 252.5 ps
      - 322.8 / 246.4 / 203.9 ps
+     - 336.8 / 257.5 / 213.4 ps
    * - ``clk`` tree in the timing model at SS
      - see Clocks
      - 264.2 to 370.5 ps (rise)
+     - 273.2 to 411.9 ps (rise)
    * - worst ``clk`` port register from the mean at SS
      - 47.0 ps of 50 ps
      - 34.2 ps of 45.45 ps
+     - 29.0 ps of 45.45 ps
    * - power, workload at TT
      - 167.4 mW
      - 185.8 mW
+     - 186.2 mW
    * - block's static drop, ``VDD`` / ``VSS``
      - 17.9 / 17.3 mV
      - 12.4 / 12.9 mV
+     - 12.4 / 12.9 mV
 
-The chip must reach the block's ``clk`` pin 322.8 ps ahead of its neighbours' registers at SS, about 94 ps less than for release 1.2, because the grade's tree is built from SLVT buffers. The timing models pass the same comparison with flat timing as release 1.2's, with the worst output arc 1.71 ps short of flat timing (``ldpc_data[78]``, SS).
+The chip must reach the block's ``clk`` pin 322.8 ps (release 1.3) or 336.8 ps (release 1.4) ahead of its neighbours' registers at SS, about 94 or 80 ps less than for release 1.2, because the grade's tree is built from SLVT buffers. A chip that moves from release 1.3 to 1.4 balances the block's clock again with release 1.4's timing models. The timing models pass the same comparison with flat timing as release 1.2's, with the worst output arc 1.71 ps short of flat timing in release 1.3 (``ldpc_data[78]``, SS) and 1.39 ps in release 1.4 (``ldpc_data[76]``, SS).
 
-The chip's grid carries the grade's current, 185.8 / 167.4 = 1.11 times the release's, so its drop from the bumps to the block's M9 pins rises to about 3.4 mV on ``VDD`` and 4.1 mV on ``VSS`` (estimate, scaled from the figures in Supplies and IR drop). With the block's own drop that gives about 15.8 mV (2.3%) on ``VDD`` and 17.0 mV (2.4%) on ``VSS`` from the bumps, within the 3%. The block's limit for the grade is 2.4% per rail, and r14 gives 1.77% and 1.84%.
+The chip's grid carries the grade's current, 185.8 / 167.4 = 1.11 times the release's, so its drop from the bumps to the block's M9 pins rises to about 3.4 mV on ``VDD`` and 4.1 mV on ``VSS`` (estimate, scaled from the figures in Supplies and IR drop). With the block's own drop that gives about 15.8 mV (2.3%) on ``VDD`` and 17.0 mV (2.4%) on ``VSS`` from the bumps, within the 3%. The block's limit for the grade is 2.4% per rail; r14 gives 1.77% and 1.84%, and r15 1.78% and 1.85% (186.2 mW, the same scale within 0.3%).
 
-Inside the block, setup at SS passes by 0.17 ps on one register path of the position generator (``u_place.g_lane[8].u_lane.pos_q[9]``), and hold by 5.4 ps at FF on an input path (``in_llr[50]`` to its lane register). Both paths are internal, so the chip's timing of the boundary does not change them, but a derate or supply beyond the specification's corners would reach them first.
+Inside the block, release 1.3's setup at SS passes by 0.17 ps on one register path of the position generator (``u_place.g_lane[8].u_lane.pos_q[9]``), and its hold by 5.4 ps at FF on an input path (``in_llr[50]`` to its lane register). Release 1.4's setup passes by 5.3 ps at SS on the input path from ``ldpc_req_ctx`` to the drain's credit register, which the chip's budget for that port sets, and its hold by 8.3 ps at FF on a scan path inside the block. Both paths are internal, so the chip's timing of the boundary does not change them, but a derate or supply beyond the specification's corners would reach them first.

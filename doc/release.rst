@@ -24,10 +24,89 @@ Three faults were found in release 1.3 after it was handed over. Release 1.4 men
 
 A decoder that takes releases 1.1 to 1.3 should not request an LDPC drain of a context while a commit of that context may be taken (PENDING high in STATUS, or within a few ``clk`` cycles of a COMMIT write), and should treat filler positions and positions at and above NCB as zero itself after a retransmission whose NCB or filler range differs from the new-data opening's. ``scan_en`` should change with both clocks stopped in every release (Integration notes, Scan).
 
-Release 1.4 (not handed over)
------------------------------
+Release 1.4
+-----------
 
-Release 1.4 is to be the 1100 MHz grade with the three faults above mended: the two of the LDPC drain in the grade's RTL (``grade/drain_length.patch``, ``grade/drain_mask.patch``) and ``scan_en``'s input delay in the flow mode of the grade's constraints, with the drain tests added to the grade's bench (``grade/test_drain.patch``). Ports, registers, budgets, latency and the footprint stay those of release 1.3. It is laid out again from synthesis in release run r15, which had not reached sign-off when this note was written, so release 1.4 is not signed off, has no views and is not handed over. Its record so far is in the run records (Speed grade 1100 MHz, Release 1.4).
+Release 1.4 is the 1100 MHz grade with the three faults above mended: the two of the LDPC drain in the grade's RTL (``grade/drain_length.patch``, ``grade/drain_mask.patch``) and ``scan_en``'s input delay in the flow mode of the grade's constraints, with the drain tests added to the grade's bench (``grade/test_drain.patch``). Ports, registers, budgets, latency, outline, pins and pin order stay those of release 1.3, so integration takes it as a drop-in replacement for release 1.3 (Integration notes, Speed grade 1100 MHz). It is laid out again from synthesis in release run r15 and signed off at the level ``kaunas_rcb_1100`` (Speed grade 1100 MHz, Release 1.4, in the run records).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - version
+     - 1.4 (``VERSION`` in ``build/views-1100``: ``1.4 speed grade 1100 MHz, level kaunas_rcb_1100`` and commit ``f625dae``)
+   * - build inputs
+     - commit ``f625dae``; the commits that record the release change only records and documents
+   * - layout run
+     - r15, from an empty build folder at 8 threads, over two sessions. The second went on from the release ECO's database, and the repair stage was changed before it passed; every stage before it had the same inputs at each commit that the run's clone was moved to, and make rebuilt none of them. No run has built ``f625dae`` in one piece.
+   * - sign-off verdict
+     - ``SIGNOFF PASS``, signed off: 27 checks pass (``signoff/kaunas_rcb_1100.toml``), and every own check on the final layout and views
+   * - releases 1.1 to 1.3
+     - unchanged and not rebuilt; they keep the three faults
+
+What changed from 1.3
+~~~~~~~~~~~~~~~~~~~~~
+
+* RTL: a waiting LDPC drain takes its length from its context's committed NCB when it issues its first beat, and the drain clears the lanes of a beat at filler positions and at and above NCB (specification, Units and Speed grade 1100 MHz). Latency is unchanged.
+* Bench: the runs ``drain_take`` and ``drain_mask`` (as ``+test=drain``), and the ``qm`` and ``split`` runs as one run.
+* Constraints: ``scan_en`` has an input delay on both clocks in the flow mode, with its setup out of repair, so the flow's hold repair covers the scan-enable network. Sign-off still holds it by case analysis.
+* Layout: a new synthesis and layout of the whole grade with release 1.3's flow, and in the repair stage after the release ECO's route a buffer at the pin of ``ldpc_req_ctx``, whose buffer placement had left 138 um from its pin, and 13 of the drain's registers in SLVT.
+
+Figures of 1.4
+~~~~~~~~~~~~~~
+
+From r15's sign-off run (``make signoff LEVELS=grade SIGNOFF_ARGS=--record`` in the run's clone)::
+
+    PASS  slack        36 of 36 items passed, 634 s
+    PASS  clocks       16 of 16 items passed, 1174 s
+    PASS  ir           2 of 2 items passed, 1102 s
+    figures: ... power_mw=186.2 period_ns=0.909 setup_slack_ns=0.005315 hold_slack_ns=0.008293 ...
+    SIGNOFF PASS kaunas_rcb_1100: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The lock check is not applicable in the clone, which has no locked files beside it; in the working tree, whose build inputs are those of ``f625dae``, ``signoff run signoff/kaunas_rcb_1100.toml --only lock`` passes (3 of 3 items).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (r14)
+     - release 1.4 (r15)
+     - limit
+   * - setup WNS at SS
+     - +0.17 ps (``pos_q[9]`` of lane 8)
+     - +5.3 ps (``ldpc_req_ctx`` to the drain's ``ldpc_credits[3]``)
+     - 0
+   * - hold WNS
+     - +5.4 ps at FF, +16.3 ps at SS
+     - +8.3 ps at FF (the drain's ``next_left[13]`` to a scan input), +16.3 ps at SS
+     - 0
+   * - worst ``clk`` port register from the mean, SS / TT / FF
+     - 34.2 / 21.6 / 19.9 ps
+     - 29.0 / 20.4 / 17.7 ps
+     - 45.45 ps
+   * - clock-pin slew at TT
+     - 44.3 ps
+     - 55.4 ps
+     - 60 ps
+   * - static IR drop, VDD / VSS
+     - 1.77% / 1.84%
+     - 1.78% / 1.85%
+     - 2.4%
+   * - power, workload at TT
+     - 185.8 mW
+     - 186.2 mW
+     - estimate
+   * - cells, final
+     - 119,246
+     - 120,035
+     - 
+   * - SLVT share
+     - 7.65%
+     - 7.05%
+     - 28%
+
+Clock-pin slew has 4.6 ps of room at TT, 11 ps less than in release 1.3; the cause was not looked into. The scan chains shift through every flop (1,511 on ``hclk``, 1,050 to 1,057 on ``clk``), the LEF abstract has release 1.2's size and pins, and the drain's tests pass on the grade's RTL.
 
 Release 1.3
 -----------

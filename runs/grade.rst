@@ -483,5 +483,60 @@ The repair stage as changed was run once outside the run, on r15's routed databa
 
    Run r15, release 1.4: the detailed route's database (``5_4_routed.odb``) with its wires, drawn by ``flow/picture.tcl``. The drain's request registers and ``input1046`` sit left of the centre, about 92 um above the south pins.
 
-The whole-block route went through 40,147 violations after its first pass and 6,251 after its second, at the pace of the detailed route, and was in its third pass when the session had to land. It was stopped then, with no database of its own written, so r15 ends with the release ECO's database (``5_4_eco.odb``) as its last stage. It has no sign-off, no views and no figures in ``runs/signoff.csv``. The next run goes on from that database in the clone, after moving it to the commit that holds the changes, and rebuilds nothing before it, since every stage is rebuilt by its inputs' content.
+The whole-block route went through 40,147 violations after its first pass and 6,251 after its second, at the pace of the detailed route, and was in its third pass when the first session of r15 had to land. It was stopped then, with no database of its own written.
+
+The next session went on in the same clone, build folder and HOME from the release ECO's database (``5_4_eco.odb``), with the clone moved to ``a7e3821`` and later to the commits below; make rebuilt no stage before the whole-block route, since no stage's inputs had changed in content.
+
+* Whole-block route (``flow/eco_route.tcl``), 13:47 to 16:02 UTC: 0 violations after eight passes (40,147, 6,251, 4,961, 205, 24, 1, 1 and 0), 2 hours 7 minutes, 40.8 GB at most, 794,884 um of wire.
+* Extraction and Vt swaps: ``Vt swap before: setup -21.1 ps, hold 0.9 ps``; no cell on the five paths under 2 ps could be swapped, and 2 hold swaps gave ``setup -21.1 ps, hold 4.9 ps``. The worst paths are the drain's request paths from ``ldpc_req_ctx`` again.
+* Repair stage at ``a7e3821``: ``ldpc_req_ctx`` (-21.1 ps) and ``ldpc_req_valid`` (+9.1 ps) each got a buffer at the pin, one register went to SLVT and one hold buffer was added, and the stage then stopped on its own check, ``Repair: input_pin_buffer_2_net has no route guides``. The buffers were made before the incremental global route started, and that route routes again only the nets that its callbacks see changing. ``6ebff8d`` starts it before the input step.
+* Repair stage at ``6ebff8d``: the same edits, 8 nets to route; the incremental route (``flow/eco_patch_route.tcl``) ended its first attempt with 0 violations (65 after its first pass) and stopped with ``ECO: the design has unrouted nets``. The stage's database had 13 nets with two pins or more and no wire (listed by a short OpenROAD script in a scratch folder): the 8 of the list and the 5 nets of ``u_store.u_drain.ldpc_credits[4]``, the register swapped to SLVT while the incremental global route ran, among them its clock leaf ``clknet_leaf_127_clk_regs``. The route's second attempt, which had the same list, was stopped. ``f625dae`` swaps the registers before that route starts, and routes any net that loses its wires in it.
+* Repair stage at ``f625dae``, 17:15 UTC: ``Repair before: setup -21.1 ps (6 endpoints below 5 ps), hold 4.9 ps``. 13 registers at the end of paths below 10 ps went to SLVT, all of them in the drain (``ldpc_credits[4]`` -21.0 to -13.4 ps, ``ldpc_credits[3]`` -19.9 to -15.1 ps, ``next_left[13]`` -4.4 to +0.9 ps), which gave ``Repair registers: setup -15.1 ps``. ``ldpc_req_ctx`` (-15.1 ps, buffer 137.9 um from its pin) got ``input_pin_buffer_0`` at its pin and ``input1046`` halfway; ``ldpc_req_valid`` was above 10 ps and was left alone. One hold buffer; 2 new cells, 1 moved, 13 Vt changes, 5 nets to route, ``0 nets lost their wires in the incremental global route``.
+* Incremental route: one attempt, 44 violations after its first pass and 0 after its second, 28 minutes, 39.2 GB at most; the 355 kept clock nets got their rules and wires back unchanged. 794,889 um of wire.
+* Extraction and Vt swaps: ``Vt swap before: setup 2.2 ps, hold 8.3 ps``, nothing to swap.
+
+.. figure:: img/grade_r15_final.png
+
+   Run r15, release 1.4: the final layout (``6_final.odb``) with its wires, drawn by ``flow/picture.tcl``.
+
+The flow's stages ended at 18:08 UTC. ``make signoff LEVELS=grade SIGNOFF_ARGS=--record`` then ran in the clone at ``f625dae`` (env with an empty HOME, 8 threads), which found the flow and views up to date and judged them (``build/signoff-logs/grade/signoff.log`` in the clone)::
+
+    PASS  slack        36 of 36 items passed, 634 s
+    PASS  clocks       16 of 16 items passed, 1174 s
+    PASS  ir           2 of 2 items passed, 1102 s
+    PASS  drc          3 of 3 items passed, 1265 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    figures: ... power_mw=186.2 period_ns=0.909 setup_slack_ns=0.005315 hold_slack_ns=0.008293 ...
+    SIGNOFF PASS kaunas_rcb_1100: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Sign-off's worst paths: setup +5.3 ps at SS from ``ldpc_req_ctx`` to ``u_store.u_drain.ldpc_credits[3]`` (+107.2 ps at TT), hold +8.3 ps at FF from ``u_store.u_drain.next_left[13]`` to the scan input of ``u_core_ctrl.drain_cfg[215]`` (+16.3 ps at SS, on a lane register of the position generator). The flow's own view after the last Vt swaps read +2.2 ps and +8.3 ps. Clock-pin slew at TT is 55.4 ps of 60 (``u_place.u_addr.pointer[289]``), against 44.3 ps in r14; the worst ``clk`` port register is 29.0 ps from the mean at SS (limit 45.45 ps) and the worst ``hclk`` one 32.6 ps (limit 125 ps). ``clk``'s mean insertion at SS, TT and FF is 336.8, 257.5 and 213.4 ps (``scripts/clock_report.py``). 120,035 final cells, 7.05% SLVT. The scan chains shift through 1,511 flops on ``hclk`` and 1,050 to 1,057 on each ``clk`` chain.
+
+Own checks of r15, run by ``make signoff LEVELS=grade`` after the sign-off run, on the final database and the views in ``build/views-1100`` (logs in ``build/signoff-logs/grade`` of the clone); it ended ``12 passed, 0 failed`` at 19:02 UTC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift through every chain (``scripts/scan_shift.py`` on ``6_final.v``)
+     - PASS, chain 0 1,511 ``hclk`` flops, chains 1 to 15 1,050 to 1,057 ``clk`` flops
+   * - SLVT share (``scripts/check_vt.py``)
+     - PASS, 7.05% of 120,035 cells
+   * - pin order and scan targets (``scripts/check_floorplan.py``)
+     - PASS
+   * - clock report with the grade's constraints (``scripts/clock_report.py``)
+     - PASS; ``clk`` registers 302.0 to 412.9 ps at SS (mean 336.8 ps), mean 257.5 ps at TT, 213.4 ps at FF
+   * - views present and readable, LEF against the database (``scripts/check_views.py``, ``scripts/check_lef_pins.py``)
+     - PASS; ``VERSION``: ``1.4 speed grade 1100 MHz, level kaunas_rcb_1100``, ``commit f625dae7be135537da7fc32fb2646dd49e96ac85``
+   * - timing models against flat timing at SS, TT and FF (``make views-timing``)
+     - PASS, 0 failures at slow, typical and fast; worst output arc 1.39 ps short of flat timing (``ldpc_data[76]``, SS); ``clk`` tree in the model 273.2 to 411.9 ps at SS
+   * - latency table on the RTL and the grade's netlist (``make views-latency``)
+     - PASS, every bank 9 cycles, drains 7 (LDPC) and 3 (UCI)
+   * - LEF size and pins against release 1.2's abstract (``scripts/compare_lef_pins.py``)
+     - PASS, 496 of 496 pins, 0 faults
+   * - four-state check on the grade's RTL (``scripts/xcheck.sh``)
+     - PASS
+
+``signoff run signoff/kaunas_rcb_1100.toml --only lock`` in the working tree at ``f625dae`` (``--out build/signoff/lock_1100``) passes, 3 of 3 items.
+
 

@@ -267,12 +267,12 @@ Every run that decided something, newest last. Placement runs take their timing 
      - 119,246 final cells, 16,610 um2 of cell area
      - :doc:`grade`
    * - full r15 (release run of 1.4)
-     - ``580a924``, fresh clone, empty build folder; moved to ``988ab57`` before its repair stage
-     - the release ECO's database; its whole-block route was stopped in its third pass when the session landed
-     - -9.1 (release ECO, extracted, after its repair)
-     - not recorded
-     - +1.9 before the ECO's hold repair
+     - ``580a924``, fresh clone, empty build folder; moved to ``a7e3821``, ``6ebff8d`` and ``f625dae`` for its repair stage and what follows, over two sessions
+     - GDS, views and sign-off of the grade (``SIGNOFF PASS``, 27 checks)
+     - +5.3 (sign-off)
      - 0
-     - 0 router violations after the detailed route
-     - 119,853 cells at global route
+     - +8.3 (FF)
+     - 0
+     - 0 router violations, DRC passes
+     - 120,035 final cells, 16,792 um2 of cell area
      - :doc:`grade`

@@ -20,19 +20,19 @@ kaunas_rcb_1100,bench_lane_rate_permille,1000
 kaunas_rcb_1100,bench_max_drain_latency,7
 kaunas_rcb_1100,bench_max_write_latency,9
 kaunas_rcb_1100,bench_write_latency_spread,0
-kaunas_rcb_1100,cell_area_um2,16609.9
+kaunas_rcb_1100,cell_area_um2,16791.6
 kaunas_rcb_1100,core_area_um2,43206.3
 kaunas_rcb_1100,die_area_um2,45071.1
-kaunas_rcb_1100,excepted_endpoints,2524
+kaunas_rcb_1100,excepted_endpoints,2488
 kaunas_rcb_1100,exceptions,10
-kaunas_rcb_1100,hold_slack_ns,0.005441
+kaunas_rcb_1100,hold_slack_ns,0.008293
 kaunas_rcb_1100,max_delays_ns,13.409
 kaunas_rcb_1100,period_ns,0.909
-kaunas_rcb_1100,power_mw,185.826
-kaunas_rcb_1100,setup_slack_ns,0.000174
-kaunas_rcb_1100,synth_cells,114480
-kaunas_rcb_1100,timed_endpoints,73758
-kaunas_rcb_1100,wire_length_um,785464
+kaunas_rcb_1100,power_mw,186.199
+kaunas_rcb_1100,setup_slack_ns,0.005315
+kaunas_rcb_1100,synth_cells,114703
+kaunas_rcb_1100,timed_endpoints,74258
+kaunas_rcb_1100,wire_length_um,794890
 kaunas_rcb_eco,bench_lane_rate_permille,1000
 kaunas_rcb_eco,bench_max_drain_latency,7
 kaunas_rcb_eco,bench_max_write_latency,9

@@ -2,11 +2,11 @@
 
 Kaunas-RCB is the PUSCH repetition type-B soft combiner with UCI-on-PUSCH extraction for a 5G base-station baseband. It takes sixteen descrambled 8-bit LLRs a cycle from the demapper, works out the actual repetition, redundancy version and resource element of each, separates HARQ-ACK and CSI from UL-SCH, and accumulates every soft bit with saturation into its circular-buffer position in sixteen two-port UL-SCH banks and four UCI banks. The LDPC decoder drains 128 bits a cycle and the UCI decoder 64. It is one flat ASAP7 block, `kaunas_rcb`, at 1.0 GHz.
 
-![routed layout of release 1.3, run r14](runs/img/grade_r14_small.png)
+![final layout of release 1.4, run r15](runs/img/grade_r15_small.png)
 
-Release 1.4, the 1100 MHz grade with three faults of release 1.3 mended (the LDPC drain's length when a request meets its context's commit, the drain's filler and NCB positions after a retransmission, and `scan_en` untimed in the flow mode), is **not built yet and not signed off**. Its RTL patches, tests and constraints are in the repository and pass their tests; its release run r15 was in the release ECO's whole-block route when the session had to land and was stopped there; it is recorded so far in the grade's record (Release 1.4). Releases 1.1 to 1.3 keep all three faults, as the release note says.
+Release 1.4, the 1100 MHz grade with three faults of release 1.3 mended (the LDPC drain's length when a request meets its context's commit, the drain's filler and NCB positions after a retransmission, and `scan_en` untimed in the flow mode), is **signed off** at the level `kaunas_rcb_1100` from release run r15; the picture is its final layout. Run r15 laid the grade out again from synthesis in a fresh clone with an empty build folder and HOME at 8 threads, over two sessions: the second went on from the release ECO's database, and the repair stage after the ECO's route was changed three times before it passed (`988ab57`, `6ebff8d`, `f625dae`), so r15 is not one run of one commit; its last stages and its sign-off ran at `f625dae`. `make signoff LEVELS=grade SIGNOFF_ARGS=--record` in that clone ended `SIGNOFF PASS kaunas_rcb_1100: 27 passed`, with every own check passing. Setup passes by 5.3 ps at SS and hold by 8.3 ps at FF. The release note is [doc/release.rst](doc/release.rst), and the record is in [runs/grade.rst](runs/grade.rst) (Release 1.4). Releases 1.1 to 1.3 keep all three faults, as the release note says.
 
-Release 1.3, the 1100 MHz speed grade, is handed over from release run r14 and is **signed off** at the level `kaunas_rcb_1100`; the picture is its final layout. It is release 1.2's function with `clk` at 909 ps on the same outline, pins, pin order, M9 straps, macros, modes and scan (specification, Speed grade 1100 MHz). Run r14, `make signoff LEVELS=grade SIGNOFF_ARGS=--record` in a fresh clone of `07eaa73` whose build folder started empty, at 8 threads and in one piece, ended `SIGNOFF PASS kaunas_rcb_1100: 27 passed`, and `signoff run --release` on its build `SIGNOFF PASS` with 28 checks, `record` 19 of 19. Setup passes by 0.17 ps at SS, on one endpoint. The release note is [doc/release.rst](doc/release.rst), and the record of the grade is [runs/grade.rst](runs/grade.rst).
+Release 1.3, the 1100 MHz speed grade, is handed over from release run r14 and is **signed off** at the level `kaunas_rcb_1100`. It is release 1.2's function with `clk` at 909 ps on the same outline, pins, pin order, M9 straps, macros, modes and scan (specification, Speed grade 1100 MHz). Run r14, `make signoff LEVELS=grade SIGNOFF_ARGS=--record` in a fresh clone of `07eaa73` whose build folder started empty, at 8 threads and in one piece, ended `SIGNOFF PASS kaunas_rcb_1100: 27 passed`, and `signoff run --release` on its build `SIGNOFF PASS` with 28 checks, `record` 19 of 19. Setup passes by 0.17 ps at SS, on one endpoint. The release note is [doc/release.rst](doc/release.rst), and the record of the grade is [runs/grade.rst](runs/grade.rst).
 
 Release 1.2 is handed over from run r13 and is **signed off**. It is release 1.1 with one change, made as a functional ECO on release 1.1's routed database: the STATUS busy bits of a context hold one value while a commit waits for a drain of that context. Run r13, `make signoff` in a fresh clone whose build folder started empty, rebuilt release 1.1 (`SIGNOFF PASS`, 28 checks, r12's figures) and then made the ECO (`SIGNOFF PASS`, 29 checks, among them frozen, equiv and rtl against the patched design, and the plan's goals of at most 12 added cells and 40 rerouted nets: 8 and 24). Every own check passes on both. The release note is [doc/release.rst](doc/release.rst), and the record of the ECO is [runs/eco.rst](runs/eco.rst).
 
@@ -16,25 +16,25 @@ Release 1.1 (run r12) is signed off too; release 1.0 (run r11) was not, on one s
 
 The figures of release 1.1 are from run r12, made by `make signoff` with `SIGNOFF_ARGS=--record` in a fresh clone at 8 threads, which started from r11's synthesis and floorplan results; release run r13 rebuilt release 1.1 from empty build folders at `1d59c01` with the same figures. The column of release 1.2 is from r13's ECO. `runs/signoff.csv` holds the recorded figures of both runs and both levels. Runs are in [runs/runs.rst](runs/runs.rst), the record of the closure in [runs/closure.rst](runs/closure.rst) and that of the ECO in [runs/eco.rst](runs/eco.rst).
 
-| target | specification | release 1.1, r12 (r13 the same) | release 1.2, r13 | release 1.3 (1100 MHz), r14 | source |
-|---|---|---|---|---|---|
-| core clock, SS 0.63 V 100 C, OCV 5% | 1.0 GHz | setup WNS +9.4 ps in func, every endpoint met | +9.4 ps | 909 ps: setup WNS +0.17 ps (`pos_q[9]` of lane 8) | sign-off slack |
-| hold | met at every corner | +7.3 ps at FF in func and shift (`in_llr[124]` to its lane register) | +6.6 ps at FF, the same path | +5.4 ps at FF (`in_llr[50]` to its lane register), +16.3 ps at SS | sign-off slack |
-| lane rate, UL-SCH alone | 980 per mille or more | 1000 | 1000 | 1000 (bench at 909 ps) | bench `workload` |
-| input to bank write, every bank | at most 9 cycles, one latency | 9 on all 16 UL-SCH and 4 UCI banks | 9 on all 20 banks | 9 on all 20 banks | bench, `scripts/latency_table.py` |
-| drain request to output | at most 8 cycles | 7 (LDPC), 3 (UCI) | 7 (LDPC), 3 (UCI) | 7 (LDPC), 3 (UCI) | bench, `scripts/latency_table.py` |
-| outline | fixed at RTL freeze from 46%, about 1.6:1 | 263.196 x 164.160 um core, die 45,071 um2 | unchanged (frozen) | unchanged, LEF size and pins equal to release 1.2 | sign-off goals |
-| standard cells | about 50,000 (corrected in the specification, Size) | 115,115 after synthesis, 117,106 final | 114,500 after synthesis of the patched RTL, 117,113 final | 114,480 after synthesis, 119,246 final | sign-off size |
-| SLVT share | at most 28% of cells | 1.36% of 117,106 | 1.36% of 117,113 | 7.65% of 119,246 | `scripts/check_vt.py` |
-| static IR drop | at most 3% per rail | 2.56% (VDD), 2.47% (VSS) | 2.56% (VDD), 2.47% (VSS) | 1.77% (VDD), 1.84% (VSS), grade limit 2.4% | sign-off ir |
-| power, workload at TT | estimate | 167.4 mW (138.0 mW in the macros) | 167.4 mW | 185.8 mW | sign-off power |
-| clock-pin slew at TT | at most 60 ps | 52.9 ps | 52.9 ps | 44.3 ps | sign-off clocks |
-| port registers from the clock mean | 50 ps on `clk` | 47.1 ps at SS, 31.1 ps at TT, 21.9 ps at FF (`uci_data[53]`); `hclk` 21.0 ps (limit 125) | 47.0 ps at SS, 31.1 ps at TT, 21.9 ps at FF (`uci_data[53]`); `hclk` 21.0 ps | 45.45 ps for the grade: 34.2 ps at SS, 21.6 ps at TT, 19.9 ps at FF; `hclk` 29.1 ps | sign-off clocks |
-| slew, capacitance, port buffers | Liberty and SDC limits | met, every port buffered | met | met | sign-off electrical |
-| DRC, LVS, routing | clean | 0 markers, 0 router violations | 0 markers, 0 router violations | 0 markers, 0 router violations | sign-off drc, lvs, routing |
-| RTL against the final netlist | equal | 6 of 6 items proved | 6 of 6 items proved against the patched RTL | 6 of 6 items proved against the patched RTL | sign-off rtl |
-| pins in the neighbours' order | pin-order file | every pin on its edge in file order, LEF equal to the database | unchanged (frozen), LEF equal to the database | every pin in file order, LEF equal to release 1.2 | `scripts/check_floorplan.py`, `scripts/check_lef_pins.py` |
-| scan | 16 chains, each in one domain | 1,511 flops on hclk, 1,039 to 1,048 on clk, every chain end on an ungated flop, all shift through | chain 10 has 1,046 flops with the two new ones, all shift through | 1,511 flops on hclk, 1,039 to 1,049 on clk, all shift through | `scripts/scan_shift.py` |
+| target | specification | release 1.1, r12 (r13 the same) | release 1.2, r13 | release 1.3 (1100 MHz), r14 | release 1.4 (1100 MHz), r15 | source |
+|---|---|---|---|---|---|---|
+| core clock, SS 0.63 V 100 C, OCV 5% | 1.0 GHz | setup WNS +9.4 ps in func, every endpoint met | +9.4 ps | 909 ps: setup WNS +0.17 ps (`pos_q[9]` of lane 8) | 909 ps: setup WNS +5.3 ps (`ldpc_req_ctx` to the drain's `ldpc_credits[3]`) | sign-off slack |
+| hold | met at every corner | +7.3 ps at FF in func and shift (`in_llr[124]` to its lane register) | +6.6 ps at FF, the same path | +5.4 ps at FF (`in_llr[50]` to its lane register), +16.3 ps at SS | +8.3 ps at FF (`next_left[13]` of the drain to a scan input), +16.3 ps at SS | sign-off slack |
+| lane rate, UL-SCH alone | 980 per mille or more | 1000 | 1000 | 1000 (bench at 909 ps) | 1000 (bench at 909 ps) | bench `workload` |
+| input to bank write, every bank | at most 9 cycles, one latency | 9 on all 16 UL-SCH and 4 UCI banks | 9 on all 20 banks | 9 on all 20 banks | 9 on all 20 banks | bench, `scripts/latency_table.py` |
+| drain request to output | at most 8 cycles | 7 (LDPC), 3 (UCI) | 7 (LDPC), 3 (UCI) | 7 (LDPC), 3 (UCI) | 7 (LDPC), 3 (UCI) | bench, `scripts/latency_table.py` |
+| outline | fixed at RTL freeze from 46%, about 1.6:1 | 263.196 x 164.160 um core, die 45,071 um2 | unchanged (frozen) | unchanged, LEF size and pins equal to release 1.2 | unchanged, LEF size and pins equal to release 1.2 | sign-off goals |
+| standard cells | about 50,000 (corrected in the specification, Size) | 115,115 after synthesis, 117,106 final | 114,500 after synthesis of the patched RTL, 117,113 final | 114,480 after synthesis, 119,246 final | 114,703 after synthesis, 120,035 final | sign-off size |
+| SLVT share | at most 28% of cells | 1.36% of 117,106 | 1.36% of 117,113 | 7.65% of 119,246 | 7.05% of 120,035 | `scripts/check_vt.py` |
+| static IR drop | at most 3% per rail | 2.56% (VDD), 2.47% (VSS) | 2.56% (VDD), 2.47% (VSS) | 1.77% (VDD), 1.84% (VSS), grade limit 2.4% | 1.78% (VDD), 1.85% (VSS), grade limit 2.4% | sign-off ir |
+| power, workload at TT | estimate | 167.4 mW (138.0 mW in the macros) | 167.4 mW | 185.8 mW | 186.2 mW | sign-off power |
+| clock-pin slew at TT | at most 60 ps | 52.9 ps | 52.9 ps | 44.3 ps | 55.4 ps | sign-off clocks |
+| port registers from the clock mean | 50 ps on `clk` | 47.1 ps at SS, 31.1 ps at TT, 21.9 ps at FF (`uci_data[53]`); `hclk` 21.0 ps (limit 125) | 47.0 ps at SS, 31.1 ps at TT, 21.9 ps at FF (`uci_data[53]`); `hclk` 21.0 ps | 45.45 ps for the grade: 34.2 ps at SS, 21.6 ps at TT, 19.9 ps at FF; `hclk` 29.1 ps | 45.45 ps for the grade: 29.0 ps at SS, 20.4 ps at TT, 17.7 ps at FF; `hclk` 32.6 ps | sign-off clocks |
+| slew, capacitance, port buffers | Liberty and SDC limits | met, every port buffered | met | met | met | sign-off electrical |
+| DRC, LVS, routing | clean | 0 markers, 0 router violations | 0 markers, 0 router violations | 0 markers, 0 router violations | 0 markers, 0 router violations | sign-off drc, lvs, routing |
+| RTL against the final netlist | equal | 6 of 6 items proved | 6 of 6 items proved against the patched RTL | 6 of 6 items proved against the patched RTL | 6 of 6 items proved against the grade's RTL | sign-off rtl |
+| pins in the neighbours' order | pin-order file | every pin on its edge in file order, LEF equal to the database | unchanged (frozen), LEF equal to the database | every pin in file order, LEF equal to release 1.2 | every pin in file order, LEF equal to release 1.2 | `scripts/check_floorplan.py`, `scripts/check_lef_pins.py` |
+| scan | 16 chains, each in one domain | 1,511 flops on hclk, 1,039 to 1,048 on clk, every chain end on an ungated flop, all shift through | chain 10 has 1,046 flops with the two new ones, all shift through | 1,511 flops on hclk, 1,039 to 1,049 on clk, all shift through | 1,511 flops on hclk, 1,050 to 1,057 on clk, all shift through | `scripts/scan_shift.py` |
 
 ## RTL freeze
 
@@ -42,7 +42,7 @@ The RTL was frozen at commit `319827d`. Its synthesis gave 13,306.0 um2 of stand
 
 ## Status
 
-The figures below name their run. Commit `1d59c01` holds the build inputs of release run r13, and the commit that records r13 holds its figures; `5172a05` holds those of r12. The column of release 1.3 is from release run r14, made from commit `07eaa73` in a fresh clone with an empty build folder; the commit that records r14 holds its figures. Its trial runs g0 to g4c are in the grade's record. The figures of release 1.4's run r15 so far come from a fresh clone of `580a924`, moved to `988ab57` before its repair stage; their layout inputs up to the release ECO are the same.
+The figures below name their run. Commit `1d59c01` holds the build inputs of release run r13, and the commit that records r13 holds its figures; `5172a05` holds those of r12. The column of release 1.3 is from release run r14, made from commit `07eaa73` in a fresh clone with an empty build folder; the commit that records r14 holds its figures. Its trial runs g0 to g4c are in the grade's record. The column of release 1.4 is from release run r15, made in a fresh clone of `580a924` with an empty build folder; the clone was moved to `a7e3821`, `6ebff8d` and `f625dae` as it went on, and make rebuilt only the stages whose inputs changed (the repair stage after the release ECO's route and those after it), so its layout inputs are those of `f625dae`. The commit that records r15 holds its figures.
 
 Closed:
 - Specification, interface and design review (R1 to R14, S1 to S6, I1 to I7) in `doc/`. The specification's Size section gives the measured cells per unit and the cost of 12 lanes (I5).
@@ -66,20 +66,25 @@ Closed for the 1100 MHz grade (release 1.3):
 - Release run r14: `make signoff LEVELS=grade SIGNOFF_ARGS=--record` at `07eaa73` in a fresh clone with an empty build folder, 8 threads, 3 hours 51 minutes in one piece: `SIGNOFF PASS` with 27 checks and 12 of 12 own checks passing; `signoff run --release` on its build `SIGNOFF PASS` with 28. Views in `build/views-1100` with `VERSION` 1.3 and the commit; figures in `runs/signoff.csv`; release note in `doc/release.rst`.
 - `make signoff LEVELS=grade` builds and judges the grade with every own check; CI runs the grade's lock, design and bench at 909 ps.
 
-Closed for release 1.4 (not yet laid out):
+Closed for release 1.4:
 - The mends as patches on the ECO's copy, applied for the grade alone (`grade/drain_length.patch`, `grade/drain_mask.patch`; `make grade-sources` writes `build/g1100/src`), so that releases 1.1 and 1.2 keep their inputs. The specification's Units and Speed grade sections describe them.
 - Tests of both drain faults in the grade's bench (`grade/test_drain.patch`, runs `drain_take`, `drain_mask` and `drain`, three new generated cases). `scripts/grade_bench.sh`, in CI, shows each failing on the ECO's RTL on its own check and passing on the grade's, with every other run of the grade's bench. Sign-off's design, bench, coverage and mutants pass on the grade's copy; CI runs its coverage and mutants too. The grade's `qm` and `split` runs are one run, `+test=cases +cases=qm,split,narrow`, so that the twelve runs hold the new one.
 - The grade's constraints give `scan_en` an input delay on `clk` and `hclk` in the flow mode, and its hold repair reached all 17,496 SE pins in r15 (1 hold buffer). The RESETS comment names the three-stage synchroniser.
-- `.ci/run` in fresh clones of `add6ed2` and `988ab57` with an empty build folder and HOME: 20 passed, 0 failed, in 36 and 30 minutes. The commits after `988ab57` change only records and documents.
+- The grade's repair stage (`flow/grade_repair.tcl`) puts a buffer at the pin of an input whose worst setup path is below 10 ps and whose buffer stands more than 40 um from its pin, and moves that buffer halfway to its loads. It swaps registers to SLVT before the incremental global route starts and makes every other edit after that, and routes any net that loses its wires in that route. In r15 it gave `ldpc_req_ctx` a buffer at its pin and swapped 13 of the drain's registers.
+- Release run r15 at the layout inputs of `f625dae`: `make signoff LEVELS=grade SIGNOFF_ARGS=--record` in the run's clone ended `SIGNOFF PASS kaunas_rcb_1100: 27 passed`, with every own check passing. Setup passes by 5.3 ps at SS on the drain's request path from `ldpc_req_ctx`. The views in `build/views-1100` carry `VERSION` 1.4 and the commit; the figures are in `runs/signoff.csv`; the release note has the release's section.
+- `.ci/run` in fresh clones of `add6ed2`, `988ab57` and `a7e3821` with an empty build folder and HOME: 20 passed, 0 failed, in 36, 30 and 37 minutes. The commits after them change the repair stage, which CI does not run, and records and documents.
 
 Open for release 1.4:
-- The release run r15 (the grade's flow from synthesis in a fresh clone, 8 threads) did not reach sign-off in this session, so release 1.4 is not signed off and has no views. Its routed database had 0 router violations; the release ECO read -16.6 ps in setup with extracted parasitics and repaired it to -9.1 ps, all on the drain's request registers, fed by `ldpc_req_ctx` whose input buffer placement left 138 um from the pin. `flow/grade_repair.tcl` now puts a buffer at the pin of such an input and moves its buffer halfway to the loads; it ran once on r15's routed database outside the run (Release 1.4 in the grade's record) and has not yet run in a release run. The stages of r15 are kept under `/var/cache`, outside the repository, and `make signoff LEVELS=grade` rebuilds them.
+- Run r15 is not one run of one commit: it ran over two sessions, and its repair stage was changed twice after its first attempts stopped on the stage's own check and on the incremental route's (Release 1.4 in the grade's record). No run has built `f625dae` from synthesis to sign-off in one piece; every stage before the repair stage had the same inputs' content at every commit that the clone was moved to.
+- Clock-pin slew at TT is 55.4 ps against 60 ps, 11 ps more than release 1.3's 44.3 ps, on `u_place.u_addr.pointer[289]`; its cause was not looked into.
+- `ldpc_req_valid`'s input buffer still stands 130 um from its pin: with the registers swapped first, its worst path had 10 ps or more in the repair stage's view, so the stage left it.
+- `signoff run signoff/kaunas_rcb_1100.toml --release` on r15's build was still running when this commit was made; the grade's record gives its verdict if it was reached in the session. The lock check cannot run in the run's clone, and passes in the working tree.
 - Releases 1.1, 1.2 and 1.3 are not built again and keep the three faults. Release 1.1's and 1.2's constraints (`flow/constraints/kaunas_rcb.sdc`) still call the reset synchroniser two-flop, and release 1.3 was built with the same comment; changing that file would change release 1.1's inputs.
 - `scripts/grade_bench.sh` repeats the build and run functions of `scripts/eco_bench.sh` (the duplicates tool lists them), and the grade's source rule repeats the shape of the ECO's.
 
 Open for the 1100 MHz grade:
-- Setup passes by 0.17 ps at SS on `u_place.g_lane[8].u_lane.pos_q[9]`, a path of the position generator whose launch clock arrives 116 ps after its capture clock. It has no cell left to swap, and sizing its gates up made it slower (trial g4b).
-- The release ECO's whole-block route moved setup by -57.4 ps in g3 (+13.0 to -44.4 ps), and Vt swaps and the repair stage took it back. An incremental route of the ECO's 381 nets beside the detailed route's wires (trial g4a) reached 4 million violations and stopped on signal 11; we did not find the cause.
+- In release 1.3, setup passes by 0.17 ps at SS on `u_place.g_lane[8].u_lane.pos_q[9]`, a path of the position generator whose launch clock arrives 116 ps after its capture clock. It has no cell left to swap, and sizing its gates up made it slower (trial g4b).
+- The release ECO's whole-block route moved setup by -57.4 ps in g3 (+13.0 to -44.4 ps) and by -12.0 ps in r15 (-9.1 to -21.1 ps), and Vt swaps and the repair stage took it back. An incremental route of the ECO's 381 nets beside the detailed route's wires (trial g4a) reached 4 million violations and stopped on signal 11; we did not find the cause.
 - The repair stage makes no setup move that takes a wire off a net, since the estimate of such moves was 10.5 ps too good in trial g4b; a miss that register swaps cannot take back stays for sign-off to show.
 - The grade's flow to placement is not in CI (about 7 minutes more); `make signoff` builds it.
 
