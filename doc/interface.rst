@@ -24,7 +24,7 @@ Each reset is sampled by its own clock and passes through a two-flop synchronise
 
 A reset of one domain alone has these effects.
 
-* ``rst_n`` alone: the active transmission, the descriptor queue, every combine and drain in flight and both context states are cleared. Both contexts become idle. SRAM contents are not cleared and are undefined for the next drain until a new-data commit sweeps them. A commit in flight is abandoned, and STATUS.PENDING falls. The AHB registers keep their values.
+* ``rst_n`` alone: the active transmission, the descriptor queue, every combine and drain in flight and both context states are cleared. Both contexts become idle. SRAM contents are not cleared and are undefined for the next drain until a new-data commit sweeps them. A commit in flight is abandoned, and STATUS.PENDING falls. The AHB registers keep their values. A COMMIT written while STATUS.CORE_RESET reads 1 is checked but not passed to the core, so PENDING stays 0.
 * ``hresetn`` alone: every AHB register returns to its reset value, and a commit in flight is abandoned. The core finishes its active transmission and its drains undisturbed, with the configuration that it already holds.
 
 Demapper input
@@ -74,7 +74,7 @@ A beat is transferred on a rising edge of ``clk`` where ``in_valid`` and ``in_re
 
 The demapper sends, in order, every data symbol of every actual repetition that is transmitted: symbols in time order, subcarriers in ascending order, and the QM bits of each RE in order. A symbol's MSC x QM LLRs are cut into beats of 16, so only the last beat of a symbol can be short. Beats never cross a symbol. DMRS symbols, invalid symbols and omitted actual repetitions are not sent.
 
-The block follows the stream with its own counters and places each LLR from them. The tags are compared with the counters, and a mismatch in any tag sets STATUS.TAG_ERROR. The beat is still placed by the counters.
+The block follows the stream with its own counters and places each LLR from them. The tags, ``in_count`` included, are compared with the counters, and a mismatch in any tag sets STATUS.TAG_ERROR. The beat is still placed by the counters, its lane count included.
 
 ``in_ready`` is high only while a committed transmission is active and has beats left. The block takes exactly the number of beats that the transmission holds, and ``in_ready`` stays low after the last one until the next commit has opened its context. ``in_ready`` can also fall for bank conflicts, drain reads, UCI bank conflicts and the descriptor computation between short repetitions.
 
@@ -126,7 +126,7 @@ With ``ldpc_ready`` held high the drain delivers one beat every cycle. The first
 UCI drain
 ---------
 
-The UCI drain works like the LDPC drain on one part of one UCI context. ``uci_req_part`` selects HARQ-ACK (0), CSI part 1 (1) or CSI part 2 (2). The drain streams ceil(COUNT x QM / 8) beats of the part as committed at the context's last opening, and beat b carries the soft bits at part positions BASE+8b to BASE+8b+7, position BASE+8b+t in ``uci_data[8t+7:8t]``. A part of count zero, and part 3, give one beat of zeros. In the reserved mode (UCI_MODE.ACK_RESERVED), part 0 holds the HARQ-ACK soft bits and its count is ACK_RSV.COUNT.
+The UCI drain works like the LDPC drain on one part of one UCI context. ``uci_req_part`` selects HARQ-ACK (0), CSI part 1 (1) or CSI part 2 (2). The drain streams ceil(COUNT x QM / 8) beats of the part as committed at the context's last opening, and beat b carries the soft bits at part positions BASE+8b to BASE+8b+7, position BASE+8b+t in ``uci_data[8t+7:8t]``. A part of count zero, and part 3, give one beat of zeros, after the same wait for the context as any other drain. Positions of the last beat past the part's COUNT x QM soft bits carry what the buffer holds there. In the reserved mode (UCI_MODE.ACK_RESERVED), part 0 holds the HARQ-ACK soft bits and its count is ACK_RSV.COUNT.
 
 .. list-table::
    :header-rows: 1
@@ -240,7 +240,7 @@ The address phase is captured whenever ``ahb_sel``, ``ahb_trans[1]`` and ``ahb_r
 
 Outside a data phase ``ahb_readyout`` is high.
 
-A write to any configuration register while STATUS.PENDING is high gets a two-cycle ERROR response and changes nothing. Away from a reset, every other transfer completes with OKAY and no wait state.
+A write to a RW register or to COMMIT while STATUS.PENDING is high gets a two-cycle ERROR response and changes nothing. Away from a reset, every other transfer completes with OKAY and no wait state.
 
 Registers
 ---------
@@ -261,7 +261,7 @@ All registers are 32 bits wide. Fields not listed read zero. Reset values are ze
    * - 0x004
      - COMMIT
      - WO
-     - [0] CTX, [1] NEW_DATA. A write starts a commit of the registers below to the core.
+     - [0] CTX, [1] NEW_DATA. A write starts a commit of the registers below to the core. A write of any size starts a commit, with CTX and NEW_DATA 0 unless it writes byte 0. Reads return zero.
    * - 0x008
      - STATUS
      - RO
@@ -325,7 +325,7 @@ All registers are 32 bits wide. Fields not listed read zero. Reset values are ze
    * - 0x0C0 + 4(l-1)
      - DMRS1 to DMRS14
      - RW
-     - [13:0] symbol n set: relative symbol n of an actual repetition of length l carries DMRS
+     - [13:0] symbol n set: relative symbol n of an actual repetition of length l carries DMRS. Bits at and above l are ignored.
 
 COUNT is the number of REs of the part in each actual repetition that carries UCI. STEP is the RE spacing d of the part in its last, partly filled symbol, as 38.212 section 6.2.7 computes it. Software computes both, and the block then needs no divider.
 
@@ -343,7 +343,7 @@ STATUS fields:
    * - CORE_RESET
      - The core is in reset, as seen through a synchroniser.
    * - ACTIVE
-     - A transmission is active and has beats left to take.
+     - The core has taken a commit, and its transmission has beats left to take, from the take on, sweep included. A transmission without beats is active while the core walks its K x L symbols, one a ``clk`` cycle.
    * - CTX0_BUSY, CTX1_BUSY
      - The core has taken a commit of the context, and its sweep or transmission has not ended.
    * - TAG_ERROR
@@ -353,7 +353,7 @@ PENDING and REJECTED are registers of the AHB side. The other fields come from t
 
 The core claims a context for four ``clk`` cycles before it takes a commit of that context, and a drain of the context reads nothing from the claim on. A claim is dropped when a drain of the context is running or requested, when the request from the AHB side falls, or when ``hresetn`` reaches the core. If the commit is still requested, the core claims again one cycle after the drop. While a commit waits for a drain of its own context, the core therefore claims and drops that context on alternate ``clk`` cycles (the first claim can last two cycles).
 
-The busy bit of a context rises one ``clk`` cycle after the core acknowledges a commit of that context, which is when the claim has succeeded. A new-data commit then sweeps for 64 cycles, and the transmission holds the context until its last beat has been accepted and the combine pipeline has been empty for two cycles. The bit falls one cycle later. A dropped claim never shows in STATUS. While a commit waits for a drain of its own context and no transmission is active, PENDING reads 1 and ACTIVE and both busy bits read 0 at every read. Once the commit has been taken, the busy bit of its context reads 1 at every read at which PENDING reads 0, until the last beat of the transmission has been written.
+The busy bit of a context rises one ``clk`` cycle after the core acknowledges a commit of that context, which is when the claim has succeeded. A new-data commit then sweeps for 64 cycles, and the transmission holds the context until its last beat has been accepted and the combine pipeline has been empty for two cycles, or, for a transmission without beats, until that walk and the sweep have ended. The bit falls one cycle later. A dropped claim never shows in STATUS. While a commit waits for a drain of its own context and no transmission is active, PENDING reads 1 and ACTIVE and both busy bits read 0 at every read. Once the commit has been taken, the busy bit of its context reads 1 at every read at which PENDING reads 0, until the last beat of the transmission has been written.
 
 In release 1.1 the busy bit rose one cycle after the claim began and fell one cycle after a dropped claim, so during such a wait it read 0 or 1 at random.
 
@@ -388,7 +388,7 @@ Where requests meet
      - Taken when no drain of its kind runs. No word of the context is read until its last beat is written or the sweep ends.
    * - Commit while a transmission is active
      - Taken after the transmission's last beat.
-   * - AHB write to a configuration register while a commit is pending
+   * - AHB write to a RW register or to COMMIT while a commit is pending
      - ERROR response. The register keeps its value.
    * - AHB read of STATUS in the cycle a commit is taken
      - Either value. The order is free.
@@ -396,4 +396,4 @@ Where requests meet
 Supported envelope
 ------------------
 
-One transport block of one code block (C = 1), one layer, and NCB of at most 8,192 including filler, which with a full circular buffer means BG2 up to Zc 160 or BG1 up to Zc 120, or limited-buffer rate matching. Every DMRS mask has symbol 0 set, as in mapping type B, and DMRS symbols carry no data. No PT-RS. Up to 32 actual repetitions can carry UCI, and every repetition marked in UCI_MASK must have the same number of data symbols. UCI parts must not overlap in the UCI buffer.
+One transport block of one code block (C = 1), one layer, and NCB of at most 8,192 including filler, which with a full circular buffer means BG2 up to Zc 160 or BG1 up to Zc 120, or limited-buffer rate matching. Every DMRS mask has symbol 0 set, as in mapping type B, and DMRS symbols carry no data. No PT-RS. Up to 32 actual repetitions can carry UCI, and every repetition that carries UCI must have the same number of data symbols. UCI parts must not overlap in the UCI buffer.
