@@ -42,6 +42,8 @@ Release 1.4 is the 1100 MHz grade with the three faults above mended: the two of
      - r15, from an empty build folder at 8 threads, over two sessions. The second went on from the release ECO's database, and the repair stage was changed before it passed; every stage before it had the same inputs at each commit that the run's clone was moved to, and make rebuilt none of them. No run has built ``f625dae`` in one piece.
    * - sign-off verdict
      - ``SIGNOFF PASS``, signed off: 27 checks pass (``signoff/kaunas_rcb_1100.toml``), and every own check on the final layout and views
+   * - release run
+     - ``signoff run signoff/kaunas_rcb_1100.toml --release`` on r15's build: ``SIGNOFF PASS kaunas_rcb_1100: 28 passed`` under the release bars, ``record`` 19 of 19 items
    * - releases 1.1 to 1.3
      - unchanged and not rebuilt; they keep the three faults
 

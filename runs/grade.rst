@@ -537,6 +537,6 @@ Own checks of r15, run by ``make signoff LEVELS=grade`` after the sign-off run, 
    * - four-state check on the grade's RTL (``scripts/xcheck.sh``)
      - PASS
 
-``signoff run signoff/kaunas_rcb_1100.toml --only lock`` in the working tree at ``f625dae`` (``--out build/signoff/lock_1100``) passes, 3 of 3 items.
+``signoff run signoff/kaunas_rcb_1100.toml --only lock`` in the working tree at ``f625dae`` (``--out build/signoff/lock_1100``) passes, 3 of 3 items. ``signoff run signoff/kaunas_rcb_1100.toml --release`` on r15's build in the clone (``--out build/signoff/kaunas_rcb_1100_release``, 6 threads, 18:41 to 19:12 UTC, beside the own checks and CI) ended ``PASS  record  19 of 19 items passed`` and ``SIGNOFF PASS kaunas_rcb_1100: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults``.
 
 

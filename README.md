@@ -4,7 +4,7 @@ Kaunas-RCB is the PUSCH repetition type-B soft combiner with UCI-on-PUSCH extrac
 
 ![final layout of release 1.4, run r15](runs/img/grade_r15_small.png)
 
-Release 1.4, the 1100 MHz grade with three faults of release 1.3 mended (the LDPC drain's length when a request meets its context's commit, the drain's filler and NCB positions after a retransmission, and `scan_en` untimed in the flow mode), is **signed off** at the level `kaunas_rcb_1100` from release run r15; the picture is its final layout. Run r15 laid the grade out again from synthesis in a fresh clone with an empty build folder and HOME at 8 threads, over two sessions: the second went on from the release ECO's database, and the repair stage after the ECO's route was changed three times before it passed (`988ab57`, `6ebff8d`, `f625dae`), so r15 is not one run of one commit; its last stages and its sign-off ran at `f625dae`. `make signoff LEVELS=grade SIGNOFF_ARGS=--record` in that clone ended `SIGNOFF PASS kaunas_rcb_1100: 27 passed`, with every own check passing. Setup passes by 5.3 ps at SS and hold by 8.3 ps at FF. The release note is [doc/release.rst](doc/release.rst), and the record is in [runs/grade.rst](runs/grade.rst) (Release 1.4). Releases 1.1 to 1.3 keep all three faults, as the release note says.
+Release 1.4, the 1100 MHz grade with three faults of release 1.3 mended (the LDPC drain's length when a request meets its context's commit, the drain's filler and NCB positions after a retransmission, and `scan_en` untimed in the flow mode), is **signed off** at the level `kaunas_rcb_1100` from release run r15; the picture is its final layout. Run r15 laid the grade out again from synthesis in a fresh clone with an empty build folder and HOME at 8 threads, over two sessions: the second went on from the release ECO's database, and the repair stage after the ECO's route was changed three times before it passed (`988ab57`, `6ebff8d`, `f625dae`), so r15 is not one run of one commit; its last stages and its sign-off ran at `f625dae`. `make signoff LEVELS=grade SIGNOFF_ARGS=--record` in that clone ended `SIGNOFF PASS kaunas_rcb_1100: 27 passed`, with every own check passing, and `signoff run --release` on its build `SIGNOFF PASS` with 28 checks, `record` 19 of 19. Setup passes by 5.3 ps at SS and hold by 8.3 ps at FF. The release note is [doc/release.rst](doc/release.rst), and the record is in [runs/grade.rst](runs/grade.rst) (Release 1.4). Releases 1.1 to 1.3 keep all three faults, as the release note says.
 
 Release 1.3, the 1100 MHz speed grade, is handed over from release run r14 and is **signed off** at the level `kaunas_rcb_1100`. It is release 1.2's function with `clk` at 909 ps on the same outline, pins, pin order, M9 straps, macros, modes and scan (specification, Speed grade 1100 MHz). Run r14, `make signoff LEVELS=grade SIGNOFF_ARGS=--record` in a fresh clone of `07eaa73` whose build folder started empty, at 8 threads and in one piece, ended `SIGNOFF PASS kaunas_rcb_1100: 27 passed`, and `signoff run --release` on its build `SIGNOFF PASS` with 28 checks, `record` 19 of 19. Setup passes by 0.17 ps at SS, on one endpoint. The release note is [doc/release.rst](doc/release.rst), and the record of the grade is [runs/grade.rst](runs/grade.rst).
 
@@ -71,14 +71,13 @@ Closed for release 1.4:
 - Tests of both drain faults in the grade's bench (`grade/test_drain.patch`, runs `drain_take`, `drain_mask` and `drain`, three new generated cases). `scripts/grade_bench.sh`, in CI, shows each failing on the ECO's RTL on its own check and passing on the grade's, with every other run of the grade's bench. Sign-off's design, bench, coverage and mutants pass on the grade's copy; CI runs its coverage and mutants too. The grade's `qm` and `split` runs are one run, `+test=cases +cases=qm,split,narrow`, so that the twelve runs hold the new one.
 - The grade's constraints give `scan_en` an input delay on `clk` and `hclk` in the flow mode, and its hold repair reached all 17,496 SE pins in r15 (1 hold buffer). The RESETS comment names the three-stage synchroniser.
 - The grade's repair stage (`flow/grade_repair.tcl`) puts a buffer at the pin of an input whose worst setup path is below 10 ps and whose buffer stands more than 40 um from its pin, and moves that buffer halfway to its loads. It swaps registers to SLVT before the incremental global route starts and makes every other edit after that, and routes any net that loses its wires in that route. In r15 it gave `ldpc_req_ctx` a buffer at its pin and swapped 13 of the drain's registers.
-- Release run r15 at the layout inputs of `f625dae`: `make signoff LEVELS=grade SIGNOFF_ARGS=--record` in the run's clone ended `SIGNOFF PASS kaunas_rcb_1100: 27 passed`, with every own check passing. Setup passes by 5.3 ps at SS on the drain's request path from `ldpc_req_ctx`. The views in `build/views-1100` carry `VERSION` 1.4 and the commit; the figures are in `runs/signoff.csv`; the release note has the release's section.
+- Release run r15 at the layout inputs of `f625dae`: `make signoff LEVELS=grade SIGNOFF_ARGS=--record` in the run's clone ended `SIGNOFF PASS kaunas_rcb_1100: 27 passed`, with every own check passing, and `signoff run --release` on its build `SIGNOFF PASS` with 28 checks; `--only lock` passes in the working tree. Setup passes by 5.3 ps at SS on the drain's request path from `ldpc_req_ctx`. The views in `build/views-1100` carry `VERSION` 1.4 and the commit; the figures are in `runs/signoff.csv`; the release note has the release's section.
 - `.ci/run` in fresh clones of `add6ed2`, `988ab57` and `a7e3821` with an empty build folder and HOME: 20 passed, 0 failed, in 36, 30 and 37 minutes. The commits after them change the repair stage, which CI does not run, and records and documents.
 
 Open for release 1.4:
 - Run r15 is not one run of one commit: it ran over two sessions, and its repair stage was changed twice after its first attempts stopped on the stage's own check and on the incremental route's (Release 1.4 in the grade's record). No run has built `f625dae` from synthesis to sign-off in one piece; every stage before the repair stage had the same inputs' content at every commit that the clone was moved to.
 - Clock-pin slew at TT is 55.4 ps against 60 ps, 11 ps more than release 1.3's 44.3 ps, on `u_place.u_addr.pointer[289]`; its cause was not looked into.
 - `ldpc_req_valid`'s input buffer still stands 130 um from its pin: with the registers swapped first, its worst path had 10 ps or more in the repair stage's view, so the stage left it.
-- `signoff run signoff/kaunas_rcb_1100.toml --release` on r15's build was still running when this commit was made; the grade's record gives its verdict if it was reached in the session. The lock check cannot run in the run's clone, and passes in the working tree.
 - Releases 1.1, 1.2 and 1.3 are not built again and keep the three faults. Release 1.1's and 1.2's constraints (`flow/constraints/kaunas_rcb.sdc`) still call the reset synchroniser two-flop, and release 1.3 was built with the same comment; changing that file would change release 1.1's inputs.
 - `scripts/grade_bench.sh` repeats the build and run functions of `scripts/eco_bench.sh` (the duplicates tool lists them), and the grade's source rule repeats the shape of the ECO's.
 
