@@ -72,7 +72,7 @@ Closed for release 1.4:
 - The grade's constraints give `scan_en` an input delay on `clk` and `hclk` in the flow mode, and its hold repair reached all 17,496 SE pins in r15 (1 hold buffer). The RESETS comment names the three-stage synchroniser.
 - The grade's repair stage (`flow/grade_repair.tcl`) puts a buffer at the pin of an input whose worst setup path is below 10 ps and whose buffer stands more than 40 um from its pin, and moves that buffer halfway to its loads. It swaps registers to SLVT before the incremental global route starts and makes every other edit after that, and routes any net that loses its wires in that route. In r15 it gave `ldpc_req_ctx` a buffer at its pin and swapped 13 of the drain's registers.
 - Release run r15 at the layout inputs of `f625dae`: `make signoff LEVELS=grade SIGNOFF_ARGS=--record` in the run's clone ended `SIGNOFF PASS kaunas_rcb_1100: 27 passed`, with every own check passing, and `signoff run --release` on its build `SIGNOFF PASS` with 28 checks; `--only lock` passes in the working tree. Setup passes by 5.3 ps at SS on the drain's request path from `ldpc_req_ctx`. The views in `build/views-1100` carry `VERSION` 1.4 and the commit; the figures are in `runs/signoff.csv`; the release note has the release's section.
-- `.ci/run` in fresh clones of `add6ed2`, `988ab57` and `a7e3821` with an empty build folder and HOME: 20 passed, 0 failed, in 36, 30 and 37 minutes. The commits after them change the repair stage, which CI does not run, and records and documents.
+- `.ci/run` in fresh clones of `add6ed2`, `988ab57`, `a7e3821` and `f1e5ea0` with an empty build folder and HOME: 20 passed, 0 failed, in 36, 30, 37 and 25 minutes. `f1e5ea0` holds the repair stage of r15 and its records; the commits after it change only documents and records.
 
 Open for release 1.4:
 - Run r15 is not one run of one commit: it ran over two sessions, and its repair stage was changed twice after its first attempts stopped on the stage's own check and on the incremental route's (Release 1.4 in the grade's record). No run has built `f625dae` from synthesis to sign-off in one piece; every stage before the repair stage had the same inputs' content at every commit that the clone was moved to.
